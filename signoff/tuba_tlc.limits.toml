@@ -3,11 +3,14 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this is the ceiling
+# Planned size is about 50,000 cells. The ceiling is twice that, because
+# synthesis settings alone move the count by half, so the size check takes
+# this figure at a ratio of one.
 cells = 100000
 
 [limits]
 ir_drop_pct = 3
+size_ratio = 1.0
 
 [routing]
 top_layer = "M7"
@@ -90,3 +93,9 @@ max = 4
 [[goal]]
 figure = "bench_antenna_interval_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: a 4:3 die of 167.40 x 125.55 um, which the
+# 52% starting utilization gives for the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 21018
