@@ -62,5 +62,10 @@ print(f"empty cells: {', '.join(empty) or 'none'}")
 if set(empty) - {"fakeram_256x64"}:
     sys.exit(1)
 
-layout.write(gds_file)
+# Write without a timestamp
+# The library header would otherwise carry the time of writing, and a rebuild
+# from the same DEF could not be compared with the earlier GDS byte for byte.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"wrote {gds_file}")
