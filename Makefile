@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tests/verify.mk
 include scripts/checks.mk
+include scripts/placement.mk
 
 TOP := tuba_tlc
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
