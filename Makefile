@@ -22,7 +22,7 @@ export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export NETLIST
 
-.PHONY: all synth floorplan place cts global-route route finish gds views signoff signoff-run signoff-timing picture \
+.PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-run signoff-timing picture \
 	check-floorplan check-floorplan-fails early FORCE
 .DELETE_ON_ERROR:
 
@@ -71,7 +71,8 @@ CORNER_SETUP := flow/read_corners.tcl flow/report.tcl constraints/tuba_tlc_layou
 $(eval $(call layout_stage,8_cts,cts,$(BUILD)/7_detail_place.odb $(CORNER_SETUP)))
 $(eval $(call layout_stage,9_global_route,global_route,$(BUILD)/8_cts.odb $(CORNER_SETUP)))
 $(eval $(call layout_stage,10_route,route,$(BUILD)/9_global_route.odb $(CORNER_SETUP)))
-$(eval $(call layout_stage,final,finish,$(BUILD)/10_route.odb $(CORNER_SETUP)))
+$(eval $(call layout_stage,11_eco,eco,$(BUILD)/10_route.odb $(CORNER_SETUP)))
+$(eval $(call layout_stage,final,finish,$(BUILD)/11_eco.odb $(CORNER_SETUP)))
 
 # GDS
 # The final DEF is streamed with the kit's layer map and the cells' own
@@ -92,6 +93,8 @@ cts: $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_global_route.odb
 
 route: $(BUILD)/10_route.odb
+
+eco: $(BUILD)/11_eco.odb
 
 finish: $(BUILD)/final.odb
 

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/read_corners.tcl
-read_db $::env(RESULTS_DIR)/10_route.odb
+read_db $::env(RESULTS_DIR)/11_eco.odb
 set sdc $layout_sdc
 set ::clock_tree_built 1
 source flow/read_constraints.tcl

@@ -122,6 +122,13 @@ set hold_margin 10
 # a fifth left one edge over capacity at a lower SRAM corner.
 set route_adjustments {M2-M3 0.20 M4 0.15 M5 0.20 M6-M7 0.10}
 
+# ECO on the routed layout
+# Hold at the fast corner is repaired to 15 ps on extracted wires, where the
+# earlier stages aim at 10 ps on estimates, because the routed layout left
+# 1,625 endpoints under 15 ps, nearly all of them scan inputs. Setup keeps
+# its margin.
+set eco_hold_margin 15
+
 # Finishing
 # Each threshold voltage has its own implant, so gaps beside SLVT cells take
 # SLVT fillers.
