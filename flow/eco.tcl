@@ -123,7 +123,7 @@ if {[dict size $changed] || $removed} {
 set moved 0
 dict for {name cell} $cells_before {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && ![dict exists $changed $name] && [$inst getLocation] ne [lrange $cell 1 2]} {
+    if {$inst ne "NULL" && [$inst getLocation] ne [lrange $cell 1 2]} {
         incr moved
     }
 }
