@@ -8,6 +8,12 @@ synth = "build/flow/synth/tuba_tlc.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# ECO on the routed layout
+[frozen]
+start = "build/flow/10_route.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO stage only adds buffers and resizes cells on the routed layout, so ports, pins, the outline and the clock tree stay as routed; placement is not kept, because a resized cell can shift a few sites to fit its new width"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tuba_tlc_func.sdc"]
