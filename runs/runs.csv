@@ -18,3 +18,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007_grid_stacks,2026-12-20,3e052cc,final,39.4,0.0,8.5,0,0,10717,M5 straps every 1.35 um; eight-row stacks; M4 cut by 15%; flow drop 1.94% VDD and 1.85% VSS; SLVT 11.7%; sign-off drc passes and its drop is 0.27% VDD and 0.24% VSS
 006_first_signoff,2026-12-20,a3b6b55,signoff,40.2,0.0,1.5,0,369,10656,whole sign-off run full1; drc fails M6.W.2 and V7.M7.EN.1 at the grid's stacks; shift setup -4867 ps from rst_core_n; 26 checks pass
 008_signoff_pass,2026-12-20,3e052cc,signoff,45.2,0.0,8.7,0,0,10625,whole sign-off run full2 with the shift constraints of 90258c1; SIGNOFF PASS; drop 0.27%
+009_eco_hold,2026-12-20,dc5209f+,11_eco,39.5,0.0,8.5,,0,10717,eco8: ECO hold margin 8 ps below every endpoint; nothing repaired and 11_eco.def equals 10_route.def
+009_eco_hold,2026-12-20,271cb82+,11_eco,39.6,0.0,11.9,,0,10807,eco12: ECO hold margin 12 ps; 351 endpoints under it; 1215 buffers and 43 resized; not kept
+009_eco_hold,2026-12-20,271cb82,11_eco,39.7,0.0,15.0,,0,10900,eco15: ECO hold margin 15 ps; 1625 endpoints under it (1601 scan inputs); 2450 buffers and 133 resized
+009_eco_hold,2026-12-20,271cb82+,11_eco,39.7,0.0,19.9,,0,11174,eco20: ECO hold margin 20 ps; 5022 endpoints under it; 5701 buffers and 454 resized; not kept
+009_eco_hold,2026-12-20,271cb82,final,39.6,0.0,15.0,0,0,10900,eco15 after fill; flow drop 1.94% VDD and 1.85% VSS
+009_eco_hold,2026-12-20,271cb82,signoff,45.4,0.0,14.5,,,,sign-off slack electrical and clocks only (sig_timing) on the layout of eco15; frozen passes (sig_frozen)
