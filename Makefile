@@ -104,10 +104,10 @@ gds: $(BUILD)/final.gds
 VIEWS := build/views
 VIEW_STAMPS := $(BUILD)/views
 VIEW_CORNERS := SS FF
-HANDOFF_SDC := constraints/tuba_tlc_func.sdc constraints/tuba_tlc_common.sdc constraints/tuba_tlc_shift.sdc
+HANDOFF_MODES := func shift
 VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-	$(addprefix $(VIEWS)/sdc/,$(notdir $(HANDOFF_SDC)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sdc/$(TOP)_$(mode)_$(corner).sdc))
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -125,7 +125,6 @@ endef
 $(eval $(call view_copy,$(VIEWS)/$(TOP).gds,$(BUILD)/final.gds,$(BUILD)/final.gds))
 $(eval $(call view_copy,$(VIEWS)/$(TOP).v,$(BUILD)/final.v,$(BUILD)/final.odb))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,$(VIEWS)/$(TOP)_$(corner).spef,$(BUILD)/final.spef,$(BUILD)/final.odb)))
-$(foreach sdc,$(HANDOFF_SDC),$(eval $(call view_copy,$(VIEWS)/sdc/$(notdir $(sdc)),$(sdc),$(sdc))))
 
 # LEF abstract
 $(VIEW_STAMPS)/abstract.stamp: $(BUILD)/final.odb FORCE
@@ -158,6 +157,23 @@ $(VIEWS)/$(TOP)_$(1).lib: $(VIEW_STAMPS)/timing_model_$(1).stamp
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(corner))))
+
+# Hand-off constraints, one mode and corner a session
+# The committed port delays count from a register that the sign-off helper
+# picks on the routed block. The copies take that block's mean clock arrival
+# as a number, so that they read without the helper.
+define handoff_sdc
+$(VIEW_STAMPS)/handoff_$(1)_$(2).stamp: $(BUILD)/final.odb FORCE
+	@$$(call stamp,$$@,flow/handoff_sdc.tcl flow/settings.tcl $(BUILD)/final.odb $(BUILD)/final.spef \
+		constraints/$(TOP)_$(1).sdc constraints/$(TOP)_common.sdc)
+
+$(VIEWS)/sdc/$(TOP)_$(1)_$(2).sdc: $(VIEW_STAMPS)/handoff_$(1)_$(2).stamp
+	@echo "hand-off constraints $(1) $(2)"
+	@VIEW_CORNER=$(2) VIEW_SDC=constraints/$(TOP)_$(1).sdc VIEW_FILE=$$@ $$(PINNED) $$(ROUTER) flow/handoff_sdc.tcl \
+		> $$(LOGS)/handoff_sdc_$(1)_$(2).log 2>&1 || { tail -20 $$(LOGS)/handoff_sdc_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # Timing groups of sign-off on the routed layout
 signoff-timing: $(BUILD)/final.gds
