@@ -107,7 +107,8 @@ VIEW_CORNERS := SS FF
 HANDOFF_MODES := func shift
 VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sdc/$(TOP)_$(mode)_$(corner).sdc))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sdc/$(TOP)_$(mode)_$(corner).sdc)) \
+	$(VIEWS)/$(TOP)_port_slack.txt
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -175,6 +176,9 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
+# Port-slack table and the checks of the views
+include scripts/views.mk
+
 # Timing groups of sign-off on the routed layout
 signoff-timing: $(BUILD)/final.gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/signoff_timing -j 8
@@ -184,9 +188,8 @@ signoff-timing: $(BUILD)/final.gds
 # command, each whatever the steps before it gave. Only a SIGNOFF PASS
 # counts as passed, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_STEPS := signoff-run scan-sim xprop-sim slvt-share port-slack check-floorplan
-ROUTED_LAYOUT := VERIFY_NETLIST=$(BUILD)/final.v SLACK_DB=$(BUILD)/final.odb SLACK_SPEF=$(BUILD)/final.spef \
-	FLOORPLAN_PLACED_DEF=$(BUILD)/final.def SHARE_DEF=$(BUILD)/final.def
+SIGNOFF_STEPS := signoff-run scan-sim xprop-sim slvt-share port-slack-view check-floorplan
+ROUTED_LAYOUT := VERIFY_NETLIST=$(BUILD)/final.v FLOORPLAN_PLACED_DEF=$(BUILD)/final.def SHARE_DEF=$(BUILD)/final.def
 
 signoff-run: views
 	@mkdir -p $(LOGS)

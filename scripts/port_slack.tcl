@@ -14,14 +14,17 @@ source flow/read_constraints.tcl
 # tree. Until then the wires are estimated from placement with ideal clocks,
 # and the table says so.
 if {[info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne ""} {
-    read_spef $::env(SLACK_SPEF)
+    set parasitics $::env(SLACK_SPEF)
+    read_spef $parasitics
     set_propagated_clock [all_clocks]
-    set basis "extracted parasitics from $::env(SLACK_SPEF), propagated clocks"
+    set basis "propagated clocks"
 } else {
+    set parasitics "estimated from placement"
     set_routing_layers -signal $signal_layers -clock $clock_layers
     estimate_parasitics -placement
-    set basis "parasitics estimated from placement, ideal clocks (not a routed figure)"
+    set basis "ideal clocks (not a routed figure)"
 }
+puts "timing $database with parasitics $parasitics"
 
 # Find the banks
 set banks {}
@@ -102,19 +105,63 @@ foreach row $rows {
     lappend table [list $port $kind [format %.1f $worst] $paths_text $start $end]
 }
 
+# Compare the worst read and write with sign-off
+# Sign-off's timing table holds the worst path to each endpoint, which may
+# start elsewhere than the table's worst path.
+set comparison {}
+if {[info exists ::env(SLACK_SIGNOFF)] && $::env(SLACK_SIGNOFF) ne ""} {
+    set signoff_timing $::env(SLACK_SIGNOFF)
+    if {![file exists $signoff_timing]} {
+        puts "FAIL  port slack: no sign-off timing table $signoff_timing"
+        exit 1
+    }
+    set signoff_slack {}
+    set in [open $signoff_timing]
+    while {[gets $in line] >= 0} {
+        set fields [split $line \t]
+        if {[lrange $fields 0 2] eq {slack max setup}} {
+            dict set signoff_slack [lindex $fields 5] [list [lindex $fields 4] [lindex $fields 6]]
+        }
+    }
+    close $in
+    foreach kind {read write} {
+        set worst ""
+        foreach line $table {
+            if {[lindex $line 1] eq $kind && [string is double -strict [lindex $line 2]]
+                && ($worst eq "" || [lindex $line 2] < [lindex $worst 2])} {
+                set worst $line
+            }
+        }
+        lassign $worst port - slack - start end
+        if {![dict exists $signoff_slack $end]} {
+            puts "FAIL  port slack: sign-off's timing table has no setup slack at $end"
+            exit 1
+        }
+        lassign [dict get $signoff_slack $end] signoff_ns signoff_start
+        set signoff_ps [format %.1f [expr {$signoff_ns * 1000.0}]]
+        lappend comparison [format "%-22s %-5s %10s %13s %10.1f  %s (sign-off from %s)" \
+            $port $kind $slack $signoff_ps [expr {$slack - $signoff_ps}] $end $signoff_start]
+    }
+}
+
 # Write the table
 set out_file $::env(SLACK_TABLE)
 file mkdir [file dirname $out_file]
 set out [open $out_file w]
-puts $out "Register file port slack, worst setup slack at the slow corner (SS), functional mode"
-puts $out "database: $database"
-puts $out "timing: $basis"
+puts $out "Register file port slack from $database with parasitics $parasitics"
+puts $out "worst setup slack at the slow corner (SS), functional mode, $basis"
 puts $out ""
 puts $out [format "%-22s %-5s %10s  %-52s  %s" Port Kind "Slack (ps)" Paths "Worst path"]
 foreach line $table {
     lassign $line port kind slack paths_text start end
     set worst_path [expr {$start eq "" ? "" : "$start -> $end"}]
     puts $out [format "%-22s %-5s %10s  %-52s  %s" $port $kind $slack $paths_text $worst_path]
+}
+if {[llength $comparison]} {
+    puts $out ""
+    puts $out "Sign-off slack at the same endpoints, from $signoff_timing"
+    puts $out [format "%-22s %-5s %10s %13s %10s  %s" Port Kind "Slack (ps)" "Sign-off (ps)" "Difference" Endpoint]
+    puts $out [join $comparison \n]
 }
 close $out
 puts [read [open $out_file]]
