@@ -1,7 +1,11 @@
 # Hand-off views checks and port slack
 
-.PHONY: port-slack-view
+.PHONY: port-slack-view views-check views-check-fails
 
+VIEW_CHECKS := $(VIEW_STAMPS)/check
+VIEWS_BAD := build/views_bad
+OPEN_ROUTER := $(PINNED) openroad -no_splash -exit
+OPEN_TIMER := $(PINNED) sta -no_splash -exit
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)
 SIGNOFF_PARASITICS = $(SIGNOFF_RUN)/parasitics/SS.spef
 SIGNOFF_TIMING = $(SIGNOFF_RUN)/timing/func/SS/sta.tsv
@@ -26,3 +30,60 @@ $(VIEWS)/$(TOP)_port_slack.txt: $(VIEW_STAMPS)/port_slack.stamp
 	$(MAKE) --no-print-directory port-slack SLACK_DB=$(BUILD)/final.odb SLACK_TABLE=$@ "$$@"
 
 port-slack-view: $(VIEWS)/$(TOP)_port_slack.txt
+
+# Views check
+# Each corner's views are read at a top with two blocks, and each hand-off
+# constraints file against the netlist, in sessions of their own.
+views-check: views
+	@mkdir -p $(VIEW_CHECKS)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		log=$(VIEW_CHECKS)/views_$$corner.log; \
+		VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner \
+			$(OPEN_ROUTER) scripts/views_check.tcl > $$log 2>&1 || status=1; \
+		grep -v '^\[INFO\|^  [A-Za-z]' $$log; \
+	done; \
+	for mode in $(HANDOFF_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			log=$(VIEW_CHECKS)/sdc_$${mode}_$$corner.log; \
+			VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+				$(OPEN_TIMER) scripts/views_sdc_check.tcl > $$log 2>&1 || status=1; \
+			grep -v '^\[INFO\|^read ' $$log; \
+		done; \
+	done; \
+	if [ $$status = 0 ]; then echo "the hand-off views passed"; else echo "FAIL  the hand-off views failed"; fi; \
+	exit $$status
+
+# Views check on faulty views
+# Each case links every view but one, which is broken: a LEF without one
+# pin, a missing FF model, constraints that still call the sign-off helper,
+# and a port-slack table that does not name its source. Each runs the session
+# that reads its broken view.
+views-check-fails: views
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEW_CHECKS)
+	@for fault in lef_pin no_model sdc_helper slack_source; do \
+		mkdir -p $(VIEWS_BAD)/$$fault && cp -rs $(CURDIR)/$(VIEWS)/. $(VIEWS_BAD)/$$fault/; \
+	done
+	@rm $(VIEWS_BAD)/lef_pin/$(TOP).lef && \
+		awk '/^  PIN rx_tdata\[5\]$$/ { skip = 1 } !skip { print } /^  END rx_tdata\[5\]$$/ { skip = 0 }' \
+		$(VIEWS)/$(TOP).lef > $(VIEWS_BAD)/lef_pin/$(TOP).lef
+	@rm $(VIEWS_BAD)/no_model/$(TOP)_FF.lib
+	@rm $(VIEWS_BAD)/sdc_helper/sdc/$(TOP)_func_SS.sdc && cp constraints/$(TOP)_func.sdc $(VIEWS_BAD)/sdc_helper/sdc/$(TOP)_func_SS.sdc
+	@rm $(VIEWS_BAD)/slack_source/$(TOP)_port_slack.txt && \
+		sed '1s/ from .*$$//' $(VIEWS)/$(TOP)_port_slack.txt > $(VIEWS_BAD)/slack_source/$(TOP)_port_slack.txt
+	@missed=0; \
+	for case in "lef_pin|SS|views_check.tcl|^FAIL  pins: rx_tdata\[5\] missing from LEF$$" \
+		"no_model|FF|views_check.tcl|^FAIL  missing view: .*_FF\.lib$$" \
+		"sdc_helper|SS|views_sdc_check.tcl|^FAIL  hand-off constraints: .*still needs another file" \
+		"slack_source|SS|views_check.tcl|^FAIL  port slack: the first line"; do \
+		IFS='|' read -r fault corner script expected <<< "$$case"; \
+		log=$(VIEW_CHECKS)/fault_$$fault.log; \
+		if [ $$script = views_check.tcl ]; then tool="$(OPEN_ROUTER)"; else tool="$(OPEN_TIMER)"; fi; \
+		echo "== $$fault: $$script at $$corner"; \
+		if VIEWS_DIR=$(VIEWS_BAD)/$$fault VIEWS_CORNER=$$corner VIEWS_MODE=func $$tool scripts/$$script > $$log 2>&1; then \
+			echo "the views check passed $(VIEWS_BAD)/$$fault"; missed=1; \
+		elif grep -q "$$expected" $$log; then grep "$$expected" $$log | cut -c1-150; \
+		else tail -5 $$log; echo "the views check failed on $(VIEWS_BAD)/$$fault without finding the fault"; missed=1; fi; \
+	done; \
+	if [ $$missed = 0 ]; then echo "the views check failed on every faulty view, as it must"; fi; \
+	exit $$missed
