@@ -188,7 +188,7 @@ signoff-timing: $(BUILD)/final.gds
 # command, each whatever the steps before it gave. Only a SIGNOFF PASS
 # counts as passed, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_STEPS := signoff-run scan-sim xprop-sim slvt-share port-slack-view check-floorplan views-check
+SIGNOFF_STEPS := signoff-run scan-sim xprop-sim slvt-share port-slack-view check-floorplan views-check liberty-slack
 ROUTED_LAYOUT := VERIFY_NETLIST=$(BUILD)/final.v FLOORPLAN_PLACED_DEF=$(BUILD)/final.def SHARE_DEF=$(BUILD)/final.def
 
 signoff-run: views

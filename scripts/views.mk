@@ -1,6 +1,6 @@
 # Hand-off views checks and port slack
 
-.PHONY: port-slack-view views-check views-check-fails
+.PHONY: port-slack-view views-check views-check-fails liberty-slack
 
 VIEW_CHECKS := $(VIEW_STAMPS)/check
 VIEWS_BAD := build/views_bad
@@ -39,7 +39,7 @@ views-check: views
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
 		log=$(VIEW_CHECKS)/views_$$corner.log; \
-		VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner \
+		VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_ROWS=$(VIEW_CHECKS)/model_$$corner.tsv \
 			$(OPEN_ROUTER) scripts/views_check.tcl > $$log 2>&1 || status=1; \
 		grep -v '^\[INFO\|^  [A-Za-z]' $$log; \
 	done; \
@@ -87,3 +87,22 @@ views-check-fails: views
 	done; \
 	if [ $$missed = 0 ]; then echo "the views check failed on every faulty view, as it must"; fi; \
 	exit $$missed
+
+# Timing model against port slack
+# The model's slack at the top is set beside the routed block's, timed with
+# the resolved hand-off constraints on the router's and on sign-off's
+# parasitics, and beside sign-off's own port slack.
+liberty-slack: views-check
+	@if ! $(signoff_judged); then echo "FAIL  no sign-off run of this layout in $(SIGNOFF_RUN)"; exit 1; fi
+	@for parasitics in router signoff; do \
+		if [ $$parasitics = router ]; then spef=$(BUILD)/final.spef; references=; \
+		else spef=$(SIGNOFF_PARASITICS); references=$(SIGNOFF_TIMING); fi; \
+		log=$(VIEW_CHECKS)/block_$$parasitics.log; \
+		SLACK_DB=$(BUILD)/final.odb SLACK_SPEF=$$spef SLACK_SDC=$(VIEWS)/sdc/$(TOP)_func_SS.sdc \
+			SLACK_REFERENCES=$$references SLACK_ROWS=$(VIEW_CHECKS)/block_$$parasitics.tsv \
+			$(PINNED) $(ROUTER) scripts/interface_slack.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		$(QUIET_LOG) $$log; \
+	done
+	@MODEL_ROWS=$(VIEW_CHECKS)/model_SS.tsv ROUTER_ROWS=$(VIEW_CHECKS)/block_router.tsv \
+		SIGNOFF_ROWS=$(VIEW_CHECKS)/block_signoff.tsv SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+		SLACK_TABLE=$(VIEWS)/$(TOP)_liberty_slack.txt tclsh scripts/liberty_slack.tcl

@@ -232,6 +232,17 @@ foreach {interface direction pattern} $interfaces {
 puts ""
 report_worst_slack -$side -digits 1
 
+# Keep the rows for the port slack comparison
+if {[info exists ::env(VIEWS_ROWS)]} {
+    file mkdir [file dirname $::env(VIEWS_ROWS)]
+    set out [open $::env(VIEWS_ROWS) w]
+    puts $out "# $liberty at the top of $top_netlist, outside logic clocked at clk_core $::core_latency ps, pclk $::bank_latency ps"
+    foreach row $rows {
+        puts $out [join $row \t]
+    }
+    close $out
+}
+
 # Show the worst path through each block
 dict for {block_name worst} $worst_options {
     puts ""
