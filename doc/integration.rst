@@ -10,7 +10,8 @@ Views
 -----
 
 ``make views`` builds every view from the repository and gathers them under
-``build/views/``.
+``build/views/``. ``make views-check`` then reads them as your top would,
+with two blocks in ``tests/cases/views_top.v``.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +32,13 @@ Views
      - the block's parasitics; the kit's extraction rules hold one process
        corner, so the SS and FF files are the same
    * - SDC
-     - ``constraints/tuba_tlc_func.sdc`` and ``constraints/tuba_tlc_shift.sdc``
+     - ``sdc/tuba_tlc_func_SS.sdc`` and the same for the shift mode and FF:
+       the committed constraints with the block's mean clock arrival at that
+       corner counted into each port delay, as the header states
    * - port-slack table
-     - the worst setup slack of each register-file port at SS
+     - the worst setup slack of each register-file port at SS, on sign-off's
+       parasitics once sign-off has judged the layout; the first line names
+       the database and parasitics
 
 Placement at the top
 --------------------
