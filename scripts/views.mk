@@ -93,7 +93,7 @@ views-check-fails: views
 # the resolved hand-off constraints on the router's and on sign-off's
 # parasitics, and beside sign-off's own port slack.
 liberty-slack: views-check
-	@if ! $(signoff_judged); then echo "FAIL  no sign-off run of this layout in $(SIGNOFF_RUN)"; exit 1; fi
+	@if ! { $(signoff_judged); }; then echo "FAIL  no sign-off run of this layout in $(SIGNOFF_RUN)"; exit 1; fi
 	@for parasitics in router signoff; do \
 		if [ $$parasitics = router ]; then spef=$(BUILD)/final.spef; references=; \
 		else spef=$(SIGNOFF_PARASITICS); references=$(SIGNOFF_TIMING); fi; \
