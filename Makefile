@@ -192,12 +192,14 @@ signoff-timing: $(BUILD)/final.gds
 # command, each whatever the steps before it gave. Only a SIGNOFF PASS
 # counts as passed, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_STEPS := signoff-run scan-sim xprop-sim slvt-share port-slack-view check-floorplan views-check liberty-slack
+SIGNOFF_STEPS := signoff-run scan-sim xprop-sim slvt-share port-slack-view check-floorplan views-check liberty-slack \
+	placement-table worst-paths
+SIGNOFF_FLAGS ?=
 ROUTED_LAYOUT := VERIFY_NETLIST=$(BUILD)/final.v FLOORPLAN_PLACED_DEF=$(BUILD)/final.def SHARE_DEF=$(BUILD)/final.def
 
 signoff-run: views
 	@mkdir -p $(LOGS)
-	@signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log
+	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log
 	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log
 
 signoff: views
