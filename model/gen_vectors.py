@@ -8,7 +8,7 @@ import math
 import os
 import sys
 import time
-from collections import Counter
+from collections import Counter, namedtuple
 
 import numpy as np
 
@@ -26,10 +26,18 @@ APB_ACCESS_EDGES = 2    # pclk edges from the setup edge to the completing edge
 SEND_EDGES = 1          # pclk edges from a completed write to the edge that sends its set
 TAKE_EDGES = 3          # clk_core edges from the send to the copy (k_take)
 READY_EDGES = 0         # clk_core edges from the first copy after a core reset to ready
-CORE_SYNC_EDGES = 2     # clk_core edges from rst_core_n rising to the first beat seen
-RESEND_EDGES = 2        # pclk edges from the first edge after a reset pin rises to the resend
-PREADY_EDGES = 3        # pclk edges from the first edge after presetn rises to a completion
 TRANSFER_EDGES = 4      # pclk edges for which a configuration transfer stays open
+
+# Reset release latencies of each mode
+#   core_sync: clk_core edges from rst_core_n rising to the first beat seen
+#   resend: pclk edges from the first edge after a reset pin rises to the resend
+#   pready: pclk edges from the first edge after presetn rises to a completion
+#   held: the last pclk edge that a reset still holds, counted from that first edge
+ResetTiming = namedtuple('ResetTiming', 'core_sync resend pready held')
+FUNCTIONAL = ResetTiming(core_sync=2, resend=2, pready=3, held=1)
+
+# Test mode bypasses the synchronizers, so each domain leaves reset with its pin.
+TEST_MODE = ResetTiming(core_sync=0, resend=0, pready=1, held=-1)
 
 # Margins that keep a one-cycle calibration error out of the expected results
 TAKE_MARGIN = 2
@@ -99,8 +107,8 @@ def write_take_edge(cycle):
     return take_edge(pclk_edge_from(core_edge_time(cycle)) + APB_ACCESS_EDGES + SEND_EDGES)
 
 
-def resend_take_edge(release_cycle):
-    return take_edge(pclk_edge_after(drive_time(release_cycle)) + RESEND_EDGES)
+def resend_take_edge(release_cycle, timing=FUNCTIONAL):
+    return take_edge(pclk_edge_after(drive_time(release_cycle)) + timing.resend)
 
 
 def word16(value):
@@ -145,7 +153,7 @@ class Operation:
 
 
 class Reset:
-    def __init__(self, core, cycle, length, order):
+    def __init__(self, core, cycle, length, order, timing):
         self.core = core
         self.cycle = cycle
         self.length = length
@@ -153,8 +161,9 @@ class Reset:
         self.assert_time = drive_time(cycle)
         self.release_time = drive_time(cycle + length)
         self.first_pclk = pclk_edge_after(self.release_time)
-        self.release_edge = self.first_pclk + 1
-        self.release_cycle = cycle + length + CORE_SYNC_EDGES
+        self.release_edge = self.first_pclk + timing.held
+        self.release_cycle = cycle + length + timing.core_sync
+        self.pready_edge = self.first_pclk + timing.pready
 
 
 class Send:
@@ -209,9 +218,10 @@ def full_scale(random, count, share):
 
 
 class Run:
-    def __init__(self, name, seed, length):
+    def __init__(self, name, seed, length, timing=FUNCTIONAL):
         self.name = name
         self.length = length
+        self.timing = timing
         self.random = np.random.default_rng(seed)
         self.transmits = []
         self.receives = []
@@ -303,19 +313,19 @@ class Run:
             raise VectorError('core reset shorter than two pclk and two clk_core cycles')
         if clear:
             self.remove(cycle - PRE_RESET_GAP, cycle - 1)
-            ready = resend_take_edge(cycle + length) + READY_EDGES
+            ready = resend_take_edge(cycle + length, self.timing) + READY_EDGES
             self.remove(ready - READY_MARGIN, ready + READY_MARGIN - 2)
-        self.resets.append(Reset(True, cycle, length, next(self.sequence)))
+        self.resets.append(Reset(True, cycle, length, next(self.sequence), self.timing))
         return cycle + length
 
     def bank_reset(self, cycle, length):
         if length < 2 * PCLK_PERIOD / CORE_PERIOD:
             raise VectorError('bank reset shorter than two pclk cycles')
-        self.resets.append(Reset(False, cycle, length, next(self.sequence)))
+        self.resets.append(Reset(False, cycle, length, next(self.sequence), self.timing))
         return cycle + length
 
     def place_bank_reset(self, cycle, length):
-        while not self.take_clear(resend_take_edge(cycle + length), TAKE_MARGIN):
+        while not self.take_clear(resend_take_edge(cycle + length, self.timing), TAKE_MARGIN):
             cycle += 1
         self.bank_reset(cycle, length)
         return cycle
@@ -430,7 +440,7 @@ class Simulation:
                 spans[-1][2].append(reset)
             else:
                 spans.append([reset.assert_time, reset.release_edge, [reset]])
-        sends = [Send(release + RESEND_EDGES - 1) for _, release, _ in spans]
+        sends = [Send(release + run.timing.resend - run.timing.held) for _, release, _ in spans]
 
         # APB operations
         previous = None
@@ -445,7 +455,7 @@ class Simulation:
                 raise VectorError(f'APB operation at cycle {operation.cycle} would queue')
             complete = start + APB_ACCESS_EDGES
             for reset in bank_resets:
-                ready = reset.first_pclk + PREADY_EDGES
+                ready = reset.pready_edge
                 if pclk_edge_time(start) < reset.assert_time < pclk_edge_time(complete) + 1.0:
                     raise VectorError(f'APB operation at cycle {operation.cycle} meets a bank reset')
                 if reset.assert_time < pclk_edge_time(start) < pclk_edge_time(ready):
@@ -541,7 +551,8 @@ class Simulation:
                 push(core_edge_time(reset.release_cycle) + 0.1, self.on_core_release, reset)
             else:
                 push(reset.assert_time, self.on_bank_assert, reset)
-                push(pclk_edge_time(reset.release_edge) + 0.01, self.on_bank_release, reset)
+                release = max(pclk_edge_time(reset.release_edge), reset.release_time)
+                push(release + 0.01, self.on_bank_release, reset)
         for operation in run.operations:
             push(pclk_edge_time(operation.complete) + 0.01, self.on_operation, operation)
         for send in self.sends:
@@ -634,7 +645,7 @@ class Simulation:
     def on_bank_assert(self, moment, reset):
         if self.timeline:
             print(f'    bank reset at cycle {reset.cycle} for {reset.length}, pready from pclk edge '
-                  f'{reset.first_pclk + PREADY_EDGES}')
+                  f'{reset.pready_edge}')
         if moment - self.last_event < QUIET_CYCLES and reset.cycle > 0:
             raise VectorError(f'an event is less than {QUIET_CYCLES} cycles before the bank reset at '
                               f'{reset.cycle}')
@@ -1312,6 +1323,44 @@ def wrap(run):
     status_reads(run, stop + QUIET_CYCLES)
 
 
+# Test mode opens the tap gates, so taps take a write in every slot and only estimates of zero are known.
+# Antennas 0 and 1 therefore only receive and stay unanchored, antennas 2 and 3 only transmit, and antenna 2
+# receives just its first and second beat at the end.
+def test_mode(run):
+    standard(run)
+
+    # give the unanchored beats a level that the residual powers show
+    def segment(start, stop):
+        run.stream(False, start, stop, antennas=(2, 3))
+        run.stream(True, start + 1, stop, antennas=(0, 1))
+        for beat in run.receives:
+            if beat.data is None:
+                beat.data = tuple(int(v) for v in run.random.integers(-12000, 12000, 2))
+
+    # core reset in mid-traffic, released just after a pclk edge and with an antenna 0 beat in the first cycle
+    # after it: beats from 16 cycles on are cleaned, where the synchronizers would keep the core unready
+    stop = 2_200
+    segment(TRAFFIC_START, stop)
+    release = next(c for c in range(1_600, 1_700) if (c - TRAFFIC_START - 1) % 16 == 0
+                   and pclk_edge_time(pclk_edge_after(drive_time(c))) - drive_time(c) > 9.0)
+    run.core_reset(release - 24, 24)
+    ready = resend_take_edge(release, run.timing) + READY_EDGES
+    if not ready + READY_MARGIN - 2 < release + 16 < resend_take_edge(release) + READY_EDGES - READY_MARGIN:
+        raise VectorError(f'the beat at {release + 16} does not tell test mode from functional mode')
+    start = status_reads(run, stop + QUIET_CYCLES)
+
+    # bank reset in mid-traffic, with a read in the first pclk cycle after it
+    stop = start + 2_000
+    segment(start, stop)
+    cycle = run.place_bank_reset(start + 1_000, 40)
+    run.read(cycle + 40, model.ANT_CFG)
+
+    # first and second beat of antenna 2, whose estimates are zero
+    for number in range(2):
+        run.receive(stop + 100 + 16 * number, 2)
+    status_reads(run, stop + 116 + QUIET_CYCLES)
+
+
 SCENARIOS = [
     ('workload', workload),
     ('realrate', realrate),
@@ -1324,7 +1373,9 @@ SCENARIOS = [
     ('apb_map', apb_map),
     ('silence', silence),
     ('wrap', wrap),
+    ('test_mode', test_mode),
 ]
+TEST_MODE_RUNS = ('test_mode',)
 
 
 # Summary
@@ -1353,7 +1404,7 @@ def convergence(run):
 
 def generate(name, builder, seed, length, directory, timeline):
     started = time.time()
-    run = Run(name, seed, length)
+    run = Run(name, seed, length, TEST_MODE if name in TEST_MODE_RUNS else FUNCTIONAL)
     builder(run)
     model.saturations.clear()
     run.synthesize()
