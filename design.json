@@ -41,7 +41,8 @@
       "+test=saturate",
       "+test=apb_map",
       "+test=silence",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

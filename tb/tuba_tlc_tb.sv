@@ -28,6 +28,8 @@ module tuba_tlc_tb;
   localparam real PCLK_FIRST_RISE = 5.25;
   localparam real APB_DRIVE_DELAY = 0.1;
   localparam real APB_SAMPLE_LEAD = 0.1;
+  localparam int PREADY_EDGES = 3;
+  localparam int PREADY_EDGES_TEST = 1;
 
   // Design ports
   logic clk_core;
@@ -114,6 +116,7 @@ module tuba_tlc_tb;
   bit bank_released_once = 0;
   int bank_low_edges = 0;
   int bank_high_edges = 0;
+  int pready_edges = PREADY_EDGES;
 
   // Transmit fill state
   int fill_remaining = 0;
@@ -405,7 +408,7 @@ module tuba_tlc_tb;
     if (core_released_once) begin
       if ($isunknown(clean_tvalid))
         report_error(cycle, "clean_tvalid is unknown");
-      if (scan_out !== 8'h00)
+      if (!test_mode && scan_out !== 8'h00)
         report_error(cycle, $sformatf("scan_out is %b with test_mode low", scan_out));
     end
     if (bank_released_once && $isunknown(alarm))
@@ -521,6 +524,14 @@ module tuba_tlc_tb;
       period_ns = 1.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+
+    // Hold test_mode high through the test_mode run. The synchronizers are then bypassed, so the core
+    // leaves reset as rst_core_n rises and apb_pready rises at the first pclk edge after presetn does.
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      pready_edges = PREADY_EDGES_TEST;
+    end
+
     // Drive a pseudo-random pattern on idle inputs, so that data without valid must be ignored.
     // The workload keeps them at rest, because its activity sets the power figure.
     idle_noise = (test_name != "workload");
@@ -659,17 +670,18 @@ module tuba_tlc_tb;
 
   // Check apb_pready between pclk edges
   // The bank enters reset when presetn falls, and pready is a register on that reset, so it must be low from
-  // the first pclk edge after the fall until the third edge after presetn rises, and high at every other time.
+  // the first pclk edge after the fall until the third edge after presetn rises (the first in test mode),
+  // and high at every other time.
   // The reset at power-up is judged from its release only, because a netlist may start from a random state.
   always @(negedge pclk) begin
     if (setup_done && !finished) begin
       if (presetn === 1'b0 && bank_released_once && bank_low_edges >= 1 && apb_pready !== 1'b0)
         report_error(cycle, $sformatf("apb_pready is %b after pclk edge %0d of the bank reset",
                                       apb_pready, bank_low_edges));
-      if (presetn === 1'b1 && bank_high_edges < 3 && apb_pready !== 1'b0)
+      if (presetn === 1'b1 && bank_high_edges < pready_edges && apb_pready !== 1'b0)
         report_error(cycle, $sformatf("apb_pready is %b after pclk edge %0d following the bank reset",
                                       apb_pready, bank_high_edges));
-      if (presetn === 1'b1 && bank_high_edges >= 3 && apb_pready !== 1'b1)
+      if (presetn === 1'b1 && bank_high_edges >= pready_edges && apb_pready !== 1'b1)
         report_error(cycle, $sformatf("apb_pready is %b with the bank out of reset", apb_pready));
     end
   end
