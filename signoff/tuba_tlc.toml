@@ -67,9 +67,3 @@ reason = "u3 is a 16-bit value, so it is at least -32768, and the smallest rnd(u
 module = "tlc_basis"
 text = ["decorrelated_i_entry_rounded < -13'sd2048", "decorrelated_q_entry_rounded < -13'sd2048"]
 reason = "u5' is saturated to 16 bits before the entry is formed, so the smallest rnd(u5', 4) is rnd(-32768, 4) = -2048 and the low clamp of a 12-bit window entry never acts"
-
-# Test-mode reset bypass
-[[coverage.exclude]]
-module = "tlc_sync"
-text = ["test_mode ? ~reset_in_n"]
-reason = "the testbench holds test_mode low; the scan shift and four-state netlist simulations drive it high and take the bypass"
