@@ -12,7 +12,7 @@ QUIET_LOG := grep -v '^read \|^\[INFO\|^generated-by\|^wrote '
 layout = $(MAKE) --no-print-directory $(BUILD)/$(1) && mkdir -p $(CHECK_LOGS)
 
 # Continuous integration
-CI_STEPS := signoff-ci flow-check flow-check-fails equivalence equivalence-fails early-ci \
+CI_STEPS := signoff-ci bench-test-mode-fails flow-check flow-check-fails equivalence equivalence-fails early-ci \
 	check-floorplan check-floorplan-fails slvt-share slvt-share-fails port-slack port-slack-fails
 
 ci:

@@ -5,7 +5,7 @@ VERIFY_TIME_LIMIT := 600
 FAKERAM_MODEL := tb/models/fakeram_256x64.v
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails verify-netlist
+.PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails verify-netlist bench-test-mode-fails
 
 # Netlist under test
 # The routed netlist is taken once the flow has written it. Until then the
@@ -116,3 +116,29 @@ xprop-sim-fails: verify-netlist $(CELL_STUBS) $(KIT_MODELS)
 	if ! grep -q "unknown: clean_tvalid x" $$out.log; then \
 		echo "xprop-sim-fails: FAIL, the bad netlist failed for another reason"; exit 1; fi; \
 	echo "xprop-sim-fails: PASS, the netlist with a lost reset failed"
+
+# Test-mode run on a lost bypass
+# The run must fail on a copy of the RTL whose synchronizers ignore test_mode,
+# both on apb_pready after the bank reset and on the beats that the core
+# cleans soon after its own reset.
+BYPASS_DIR := $(VERIFY_DIR)/bench_no_bypass
+BYPASS_EDIT := s/reset_out = test_mode ? ~reset_in_n : ~stage_second;/reset_out = ~stage_second;/
+
+bench-test-mode-fails:
+	@rm -rf $(BYPASS_DIR); mkdir -p $(BYPASS_DIR); \
+	echo "test_mode run on a copy of the RTL without the synchronizers' bypass, which must fail"; \
+	for file in $(RTL); do \
+		sed '$(BYPASS_EDIT)' $$file > $(BYPASS_DIR)/$$(basename $$file); \
+		echo $(BYPASS_DIR)/$$(basename $$file) >> $(BYPASS_DIR)/files.f; \
+	done; \
+	if cmp -s rtl/tlc_sync.v $(BYPASS_DIR)/tlc_sync.v; then \
+		echo "bench-test-mode-fails: FAIL, rtl/tlc_sync.v has no bypass to remove"; exit 1; fi; \
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.v $(FAKERAM_MODEL) tb/tuba_tlc_tb.sv >> $(BYPASS_DIR)/files.f; \
+	log=$(BYPASS_DIR)/run.log; \
+	timeout $(VERIFY_TIME_LIMIT) $(call SIMULATE,$(BYPASS_DIR)/files.f,tuba_tlc_tb,+test=test_mode +period_ns=1) > $$log 2>&1; \
+	grep -m 4 "^ERROR" $$log; \
+	if grep -q "BENCH PASS" $$log || ! grep -q "BENCH FAIL" $$log; then \
+		echo "bench-test-mode-fails: FAIL, the run did not fail"; exit 1; fi; \
+	if ! grep -q "apb_pready is 0 with the bank out of reset" $$log || ! grep -q "no cleaned beat" $$log; then \
+		echo "bench-test-mode-fails: FAIL, the run failed for another reason"; exit 1; fi; \
+	echo "bench-test-mode-fails: PASS, the test_mode run failed without the bypass"

@@ -52,7 +52,7 @@ and the design tools and kit listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the RTL, bench, coverage and mutants; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan, scan and SLVT checks |
+| `make ci` | the test command: sign-off of the RTL, bench, coverage and mutants; the test-mode run on RTL without the reset bypass, which must fail; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan, scan and SLVT checks |
 | `make gds` | synthesis, floorplan, scan, placement, clock tree, routing, fill and GDS under `build/flow/` |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, the whole sign-off run, and the project's own scripts |
 | `make scan-sim`, `make xprop-sim` | scan shift through all eight chains, and the four-state reset simulation |
