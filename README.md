@@ -89,7 +89,7 @@ These points are known and left as they are:
 |---|---|
 | Hold margin at FF | +8.7 ps at the worst endpoint, met but thin |
 | Four-state simulation | `scan_out` in test mode is checked after a scan load, not right after reset, because the last flip-flop of a chain holds data that no reset clears |
-| Mutants of another draw | a draw with `--seed 2` catches 29 of 30 and 20 of 20, above the bar, since the `test_mode` run catches the lost test-mode bypass; the survivor writes a partial estimate two cycles before the full one, which only a dropped beat reads, so it shows in `clean_tdata` while `clean_tvalid` is low and nowhere else in functional mode ([runs/009](runs/009_test_mode_bench.rst)) |
+| Mutants of another draw | a draw with `--seed 2` catches 29 of 30 and 20 of 20, above the bar, since the `test_mode` run catches the lost test-mode bypass; the survivor writes a partial estimate two cycles before the full one, which only a dropped beat reads, so it shows in `clean_tdata` while `clean_tvalid` is low and nowhere else in functional mode ([runs/010](runs/010_test_mode_bench.rst)) |
 | Cleaned samples in test mode | the open tap gates let every slot write the taps, so the `test_mode` run checks the resets with beats whose estimate is zero, and no run checks adapted estimates in test mode |
 | SRAM views | typical only, so SRAM paths, power and drop are estimates |
 | Start-up flags | `HISTORY_MISS` is set while an antenna's history fills after a reset; the integration notes ask software to clear it |
