@@ -206,3 +206,97 @@ findings follow.
      - low
      - Each is settled in the specification.
      - specification
+
+Closure review of the layout
+----------------------------
+
+The routed block that first passed sign-off (run 008) was read again as a
+block owner reads it at a closure review. Its findings are below, with the
+same columns. The closure record (run 011) holds the figures of the clean
+rebuild that answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The bench held ``test_mode`` low, so the synchronizers' test-mode
+       bypass was excluded from coverage, and a mutant that removes it
+       survived the ``--seed 2`` draw.
+     - low
+     - A twelfth run releases both resets in test mode and expects
+       ``apb_pready`` at the first pclk edge after ``presetn`` rises, and
+       cleaned beats 16 and 20 cycles after ``rst_core_n`` rises. The
+       coverage exclusion is gone.
+     - ``test_mode``, ``make bench-test-mode-fails`` (run 010)
+   * - L2
+     - A mutant that writes a partial estimate two cycles before the full
+       one survives the ``--seed 2`` draw.
+     - low
+     - Still open and listed. Only a beat of the same antenna 11 or 12
+       cycles after its accepted beat reads the partial, and the 16-cycle
+       rule always drops that beat, so the mutant changes ``clean_tdata``
+       only while ``clean_tvalid`` is low, where the interface defines no
+       value. The argument rests on the RTL and one simulation of the
+       mutant, not on a formal proof.
+     - seed-2 draw (run 010), README open items
+   * - L3
+     - In test mode every clock gate is open, so every slot writes the
+       taps whatever the beat kind or freeze bit.
+     - low
+     - Not changed, because test mode serves scan. The ``test_mode`` run
+       uses only beats whose estimate is zero, and no run checks adapted
+       estimates in test mode.
+     - ``test_mode``, README open items
+   * - L4
+     - Only timing-driven placement puts the register file beside its
+       lanes, and no document shows where it landed.
+     - medium
+     - ``make placement-picture`` draws the placed units
+       (``doc/placement.png``) and ``make placement-table`` gives each
+       bank's and lane's box and the distances between them, in the
+       specification's floorplan section. Bank 0 touches MAC lane 0, but
+       MAC lane 2 lies nearer by centroid. A placement guide was tried
+       (run 011).
+     - ``make placement-table`` in ``make signoff``
+   * - L5
+     - The port-slack table was timed on the flow's extraction, not on what
+       sign-off timed.
+     - medium
+     - The table is now a view, written from the signed-off layout with the
+       sign-off run's own parasitics, with its sources on its first line and
+       the sign-off run's slack for the worst read and write endpoint beside
+       it.
+     - ``make port-slack-view``, ``make views-check``
+   * - L6
+     - The run records gave WNS and hold but no paths.
+     - low
+     - ``make worst-paths`` takes the worst path of each group at SS setup
+       and FF hold from the sign-off run's slack table and times each again
+       on that run's database and parasitics. The closure record quotes
+       them, with what to try next on the worst three.
+     - ``make worst-paths`` in ``make signoff``, ``make worst-paths-fails``
+   * - L7
+     - Hold at FF was +8.7 ps after the 8 ps uncertainty, and 1,625
+       endpoints lay within 15 ps, nearly all scan inputs.
+     - medium
+     - The ECO stage on the routed layout repairs hold to a 15 ps margin
+       at FF on extracted wires, for 2,450 buffers (1.7% of cell area).
+     - ``flow/eco.tcl`` in ``make gds`` (run 009), sign-off ``frozen``
+   * - L8
+     - The flow had no ECO stage.
+     - medium
+     - Stage ``11_eco`` runs between routing and fill. It changes nothing
+       when both margins are met.
+     - run 009
+   * - L9
+     - The GDS carried the time of writing, so a rebuild could not be
+       compared with an earlier file.
+     - low
+     - The GDS is written without a timestamp.
+     - run 011

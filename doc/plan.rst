@@ -582,6 +582,122 @@ path.
 Pins are on M5 on the north and south edges and on M4 on the west and east
 edges, each group spread along its share of the edge in bit order.
 
+Placement of the register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing-driven placement alone puts the banks and lanes, with no region or
+guide. ``make placement-picture`` draws the placed units of the routed layout
+in colour (``doc/placement.png``, generated), and ``make placement-table``
+gives each bank's and lane's placed box and the distance from each bank to
+every lane. The table below is its output on the signed-off layout
+(PLACEMENT_SOURCE). A bank counts the cells of its registers and clock gates
+and the read and write logic traced to them through the nets.
+
+.. image:: placement.png
+   :width: 100%
+   :alt: Placed register-file banks, lanes and other units
+
+.. list-table:: Placed banks and lanes (um)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Box, 5th to 95th percentile (x0 y0 x1 y1)
+     - Full box (x0 y0 x1 y1)
+     - Centroid (x y)
+   * - Bank 0
+     - 3673
+     - 34.6 46.4 67.1 77.5
+     - 32.0 36.5 114.2 80.5
+     - 52.4 61.9
+   * - MAC lane 0
+     - 3007
+     - 5.2 57.6 57.5 90.5
+     - 3.8 49.1 65.7 95.0
+     - 19.8 73.7
+   * - LMS lane 0
+     - 145
+     - 49.2 29.5 56.4 43.4
+     - 48.9 25.6 58.3 45.1
+     - 53.4 36.2
+   * - Bank 1
+     - 3323
+     - 29.4 4.0 52.1 46.2
+     - 27.0 1.6 57.6 55.6
+     - 40.4 23.0
+   * - MAC lane 1
+     - 2984
+     - 9.1 10.8 43.7 44.8
+     - 6.9 2.7 54.5 53.5
+     - 20.5 27.7
+   * - LMS lane 1
+     - 145
+     - 48.4 18.1 56.4 32.2
+     - 48.0 17.0 58.3 34.6
+     - 53.5 25.2
+   * - Bank 2
+     - 3537
+     - 81.4 7.3 103.0 52.4
+     - 40.2 3.2 109.2 58.1
+     - 91.6 28.8
+   * - MAC lane 2
+     - 3015
+     - 27.3 18.9 97.0 59.4
+     - 21.4 4.9 105.0 64.0
+     - 69.3 42.5
+   * - LMS lane 2
+     - 145
+     - 57.7 21.9 77.6 32.1
+     - 57.1 20.0 80.1 33.2
+     - 67.4 27.0
+
+.. list-table:: Distance from each bank to each lane, centroid to centroid, with the gap between the boxes in parentheses (um)
+   :header-rows: 1
+
+   * - Bank
+     - MAC lane 0
+     - MAC lane 1
+     - MAC lane 2
+     - LMS lane 0
+     - LMS lane 1
+     - LMS lane 2
+     - Placement
+   * - Bank 0
+     - **34.7 (0.0)**
+     - 46.8 (1.6)
+     - 25.8 (0.0)
+     - **25.7 (3.0)**
+     - 36.8 (14.2)
+     - 38.0 (14.4)
+     - away from its lanes
+   * - Bank 1
+     - 54.8 (11.4)
+     - **20.5 (0.0)**
+     - 34.8 (0.0)
+     - 18.5 (0.0)
+     - **13.2 (0.0)**
+     - 27.2 (5.6)
+     - beside its lanes
+   * - Bank 2
+     - 84.7 (24.4)
+     - 71.1 (37.6)
+     - **26.2 (0.0)**
+     - 38.9 (25.0)
+     - 38.3 (25.0)
+     - **24.3 (3.7)**
+     - beside its lanes
+
+Every bank's box touches that of its own MAC lane, and each LMS lane lies
+within 3.7 um of its bank. MAC lane 2 is split: parts of it lie
+west of bank 0 and inside bank 2, so its centroid is nearer bank 0 than bank
+0's own MAC lane is, and the table marks bank 0 as away from its lanes by that
+rule. A region that kept MAC lane 2 beside bank 2 removed the split but cost
+13 to 51 ps of setup at placement and 38 to 60 ps on the worst register-file
+ports, because the placer takes a region as a fence (closure record, run 011).
+It was not adopted. The MAC read ports are registered in the lanes and keep
+over 400 ps at SS, so a MAC lane's distance from its bank does not limit
+timing. The ports that limit it are the LMS write-back loop's.
+
 Budgets
 -------
 
@@ -603,6 +719,9 @@ Budgets
        rule's two figures for ASAP7 (5% of the period or 30 ps)
    * - clock-pin slew at the typical corner
      - 60 ps
+   * - hold margin after routing
+     - 15 ps at FF on extracted wires, given by the ECO stage, above the
+       8 ps hold uncertainty
    * - hold into the SRAMs
      - the macro's own 50 ps hold time, at every corner, with no margin
        added; the macro has a typical view only, so its figures are
