@@ -590,7 +590,7 @@ guide. ``make placement-picture`` draws the placed units of the routed layout
 in colour (``doc/placement.png``, generated), and ``make placement-table``
 gives each bank's and lane's placed box and the distance from each bank to
 every lane. The table below is its output on the signed-off layout
-(PLACEMENT_SOURCE). A bank counts the cells of its registers and clock gates
+(routed layout of the closure run ``clean1``, commit ``9de042f``). A bank counts the cells of its registers and clock gates
 and the read and write logic traced to them through the nets.
 
 .. image:: placement.png

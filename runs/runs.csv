@@ -24,3 +24,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 009_eco_hold,2026-12-20,271cb82+,11_eco,39.7,0.0,19.9,,0,11174,eco20: ECO hold margin 20 ps; 5022 endpoints under it; 5701 buffers and 454 resized; not kept
 009_eco_hold,2026-12-20,271cb82,final,39.6,0.0,15.0,0,0,10900,eco15 after fill; flow drop 1.94% VDD and 1.85% VSS
 009_eco_hold,2026-12-20,271cb82,signoff,45.4,0.0,14.5,,,,sign-off slack electrical and clocks only (sig_timing) on the layout of eco15; frozen passes (sig_frozen)
+011_closure,2026-12-20,8774750+,7_detail_place,27.6,,,,,,placement guide baseline: timing-driven placement alone; worst register-file read port +118.7 ps and write port +100.4 ps on estimates
+011_closure,2026-12-20,8774750+,7_detail_place,-23.3,,,,,,region 60 18 84 60 um for MAC lane 2 during global placement; worst read port +80.6 ps and write port +58.1 ps; not kept
+011_closure,2026-12-20,8774750+,7_detail_place,14.1,,,,,,region 62 24 82 62 um for MAC lane 2 during global placement; worst read port +62.7 ps and write port +40.2 ps; not kept
+011_closure,2026-12-20,9de042f,signoff,45.4,0.0,14.5,0,0,10900,closure run clean1: make signoff in a fresh clone with an empty build; SIGNOFF PASS with the die-area goal; 10 of 10 own steps pass; 10_route.def equal to that of 3e052cc
