@@ -15,7 +15,10 @@ fresh clone of commit `9de042f` with an empty `build/`, which rebuilt the
 layout with its hold ECO and the hand-off views, passed the whole sign-off
 run (29 checks, the frozen outline judged as a goal) and all ten of the
 project's own steps. Its figures are in `runs/signoff.csv` and
-[runs/011_closure.rst](runs/011_closure.rst).
+[runs/011_closure.rst](runs/011_closure.rst). The release run `release1`
+(`signoff run --release` on the same build) gave SIGNOFF PASS with no open
+item. `make ci` passed in a fresh clone of commit `c7d69dc` with an empty
+home folder: 13 passed, 0 failed, in 12 min 9 s.
 
 ## Targets
 
@@ -73,6 +76,35 @@ hierarchy to time flat across, and no flat-timing script.
 - [doc/integration.rst](doc/integration.rst): notes for the chip's top level.
 - [runs/](runs/): the table of layout runs and a record of each run that
   decided something.
+
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0". Its design
+files are those of commit `9de042f`, which the closure run `clean1` rebuilt
+and signed off from a fresh clone, and the release run `release1` passed
+`signoff run --release` on that build with nothing open
+([runs/012_release.rst](runs/012_release.rst)).
+
+`make views` gives the hand-off views under `build/views/`:
+
+| File | View |
+|---|---|
+| `tuba_tlc.gds` | layout |
+| `tuba_tlc.lef` | LEF abstract |
+| `tuba_tlc_SS.lib`, `tuba_tlc_FF.lib` | timing models at SS and FF |
+| `tuba_tlc.v` | final netlist |
+| `tuba_tlc_SS.spef`, `tuba_tlc_FF.spef` | parasitics |
+| `sdc/tuba_tlc_{func,shift}_{SS,FF}.sdc` | constraints with resolved port delays |
+| `tuba_tlc_port_slack.txt` | register-file port slack from the signed-off database |
+
+`make views-check` reads them at a top with two blocks, and the integration
+notes give their use.
+
+Closed: every target of the specification and every check of the sign-off
+command, with the frozen outline, and every project script of `make signoff`.
+Open: the known points in the table of open items below, each with its
+reason. None of them is a check of the sign-off command or of the project's
+scripts, and all stay listed.
 
 ## RTL freeze
 
