@@ -58,6 +58,28 @@ The SLVT share (11.2%) and the register-file port slack (worst read port
 +102.1 ps, worst write port +96.7 ps) are the project's own figures from
 ``make signoff`` of ``clean1``, which the sign-off command does not measure.
 
-The check of the release commit itself, ``make signoff`` in a fresh clone of
-it with an empty ``build/``, is recorded in the README and in
-``runs/runs.csv`` once it has run.
+Check of the release commit
+---------------------------
+
+``make signoff SIGNOFF_FLAGS='-j 8'`` in a fresh clone of the release commit
+``1a91acd`` with an empty ``build/`` and an empty home folder (run
+``relcheck``) rebuilt a layout, GDS included, byte for byte equal to that of
+``clean1``. Its sign-off run compared its figures with ``runs/signoff.csv``
+and found every one within the record check's 2%, in fact equal, and the
+project's ten steps passed:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tuba_tlc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff-run      passed   1892 s
+   scan-sim         passed     19 s
+   xprop-sim        passed     21 s
+   slvt-share       passed      3 s
+   port-slack-view  passed     10 s
+   check-floorplan  passed     73 s
+   views-check      passed     77 s
+   liberty-slack    passed     84 s
+   placement-table  passed     11 s
+   worst-paths      passed    449 s
+   10 passed, 0 failed

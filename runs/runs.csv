@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 011_closure,2026-12-20,8774750+,7_detail_place,14.1,,,,,,region 62 24 82 62 um for MAC lane 2 during global placement; worst read port +62.7 ps and write port +40.2 ps; not kept
 011_closure,2026-12-20,9de042f,signoff,45.4,0.0,14.5,0,0,10900,closure run clean1: make signoff in a fresh clone with an empty build; SIGNOFF PASS with the die-area goal; 10 of 10 own steps pass; 10_route.def equal to that of 3e052cc
 012_release,2026-12-20,9de042f,signoff,45.4,0.0,14.5,0,0,10900,release run release1: signoff --release on the build of clean1; SIGNOFF PASS with 30 checks; record equal to clean1
+012_release,2026-12-21,1a91acd,signoff,45.4,0.0,14.5,0,0,10900,relcheck: make signoff in a fresh clone of the release commit; SIGNOFF PASS with the record compared; 10 of 10 own steps pass; layout equal to clean1

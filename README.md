@@ -83,7 +83,11 @@ Release 1.0 is the commit whose message begins "Release 1.0". Its design
 files are those of commit `9de042f`, which the closure run `clean1` rebuilt
 and signed off from a fresh clone, and the release run `release1` passed
 `signoff run --release` on that build with nothing open
-([runs/012_release.rst](runs/012_release.rst)).
+([runs/012_release.rst](runs/012_release.rst)). `make signoff` in a fresh
+clone of the release commit `1a91acd` with an empty `build/` (run
+`relcheck`) rebuilt the same layout byte for byte and gave SIGNOFF PASS with
+every figure equal to `runs/signoff.csv`, and all ten of the project's steps
+passed.
 
 `make views` gives the hand-off views under `build/views/`:
 
