@@ -17,8 +17,8 @@ run (29 checks, the frozen outline judged as a goal) and all ten of the
 project's own steps. Its figures are in `runs/signoff.csv` and
 [runs/011_closure.rst](runs/011_closure.rst). The release run `release1`
 (`signoff run --release` on the same build) gave SIGNOFF PASS with no open
-item. `make ci` passed in a fresh clone of commit `c7d69dc` with an empty
-home folder: 13 passed, 0 failed, in 12 min 9 s.
+item. `make ci` passed in a fresh clone of commit `f00a9fc` with an empty
+home folder: 13 passed, 0 failed, in 12 min 12 s.
 
 ## Targets
 
@@ -68,7 +68,8 @@ hierarchy to time flat across, and no flat-timing script.
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan,
-  budgets and clocking.
+  budgets and clocking, and the placed register file
+  ([doc/placement.png](doc/placement.png)).
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome
   wherever requests meet.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
