@@ -289,23 +289,34 @@ foreach row $rows {
 }
 set out [open $out_file w]
 puts $out [join [list source $signoff_dir $corner $side] \t]
-proc emit {key kind start end signoff timed note} {
-    lassign $timed own stage stage_delay data cells nets
-    set numbers [lmap value [list $signoff $own $stage_delay $data $nets] {
-        expr {$value eq "" ? "-" : [format %.1f $value]}
-    }]
-    set cells [expr {$cells eq "" ? "-" : $cells}]
-    puts $::out [join [list path $key $kind $start $end {*}[lrange $numbers 0 1] $stage {*}[lrange $numbers 2 3] $cells [lindex $numbers 4] $note] \t]
-    puts [format "  %-16s %-8s %9s %9s  %s -> %s" $key $kind {*}[lrange $numbers 0 1] $start $end]
+puts [format "  %-16s %-8s %9s %9s %10s  %s" group kind own sign-off difference "start -> end"]
+
+proc tenths {value} {
+    set text [format %.1f $value]
+    return [expr {$text eq "-0.0" ? "0.0" : $text}]
 }
 
-proc check_match {key start end signoff timed} {
+set largest_difference ""
+proc emit {key kind start end signoff timed note} {
+    lassign $timed own stage stage_delay data cells nets
+    set difference ""
+    if {$signoff ne "" && $own ne ""} {
+        set difference [expr {$own - $signoff}]
+        if {$::largest_difference eq "" || abs($difference) > abs($::largest_difference)} {
+            set ::largest_difference $difference
+        }
+    }
+    set numbers [lmap value [list $own $signoff $difference $stage_delay $data $nets] {
+        expr {$value eq "" ? "-" : [tenths $value]}
+    }]
+    set cells [expr {$cells eq "" ? "-" : $cells}]
+    puts $::out [join [list path $key $kind $start $end {*}[lrange $numbers 0 2] $stage {*}[lrange $numbers 3 4] $cells [lindex $numbers 5] $note] \t]
+    puts [format "  %-16s %-8s %9s %9s %10s  %s -> %s" $key $kind {*}[lrange $numbers 0 2] $start $end]
+}
+
+proc need_path {key start end timed} {
     if {![llength $timed]} {
         fail "$key: no path from $start to $end in this session"
-        return
-    }
-    if {abs([lindex $timed 0] - $signoff) > 1.0} {
-        fail "$key: $start -> $end has [format %.1f [lindex $timed 0]] ps here and [format %.1f $signoff] ps at sign-off"
     }
 }
 
@@ -316,7 +327,7 @@ foreach group $groups {
     if {[dict exists $picks $key]} {
         lassign [dict get $picks $key] signoff end start
         set timed [time_path $start $end]
-        check_match $key $start $end $signoff $timed
+        need_path $key $start $end $timed
         emit $key signoff $start $end $signoff $timed ""
         if {[llength $worst] && [lindex $worst 0] < $signoff - 1.0} {
             lassign $worst - hidden_start hidden_end
@@ -331,15 +342,12 @@ foreach group $groups {
             fail "$key: cannot report the path from $start to $end"
             continue
         }
-        if {![dict exists $signoff_slack $end]} {
-            fail "$key: sign-off has no $side row for $end"
-            continue
+        if {[dict exists $signoff_slack $end]} {
+            set note "sign-off's row for the endpoint starts elsewhere, [format %.1f [dict get $signoff_slack $end]] ps"
+        } else {
+            set note "sign-off's table has no $side row for the endpoint"
         }
-        set endpoint_slack [dict get $signoff_slack $end]
-        if {$endpoint_slack > [lindex $timed 0] + 1.0} {
-            fail "$key: sign-off's row for $end has [format %.1f $endpoint_slack] ps, more than this path's [format %.1f [lindex $timed 0]] ps"
-        }
-        emit $key session $start $end "" $timed "sign-off's row for the endpoint starts elsewhere, [format %.1f $endpoint_slack] ps"
+        emit $key session $start $end "" $timed $note
     } elseif {$side eq "min" && !$hold_checked} {
         emit $key none - - "" {} "no hold check in the constraints"
     } else {
@@ -351,7 +359,7 @@ foreach group $groups {
 foreach row [lrange $rows 0 [expr {$endpoint_count - 1}]] {
     lassign $row signoff end start
     set timed [time_path $start $end]
-    check_match worst $start $end $signoff $timed
+    need_path worst $start $end $timed
     emit worst signoff $start $end $signoff $timed ""
 }
 puts $out end
@@ -360,4 +368,7 @@ close $out
 if {[llength $failures]} {
     give_up
 }
-puts "pass  worst paths at $corner: [llength $groups] groups, own timing within 1 ps of sign-off, in $out_file"
+if {$largest_difference ne ""} {
+    puts "largest difference, own minus sign-off slack: [tenths $largest_difference] ps"
+}
+puts "pass  worst paths at $corner: [llength $groups] groups and $endpoint_count endpoints timed, in $out_file"

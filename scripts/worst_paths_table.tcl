@@ -30,7 +30,7 @@ proc read_rows {file} {
                 dict set ::titles [lindex $fields 1] [lindex $fields 2]
             }
             path {
-                if {[llength $fields] != 13} {
+                if {[llength $fields] != 14} {
                     fail "$file: cannot parse \"$line\""
                     continue
                 }
@@ -64,9 +64,9 @@ proc literal {name} {
 }
 
 proc row_cells {check row} {
-    lassign $row key kind start end signoff own stage stage_delay data cells nets note
+    lassign $row key kind start end own signoff difference stage stage_delay data cells nets note
     if {$kind eq "none"} {
-        return [list $check "" "" "" "" "" "" $note]
+        return [list $check "" "" "" "" "" "" "" $note]
     }
     if {$kind eq "hidden"} {
         set check "$check, behind another start"
@@ -75,12 +75,12 @@ proc row_cells {check row} {
     }
     set largest "[lindex $stage 0] [literal [lindex $stage 1]] [join [lrange $stage 2 end]], $stage_delay ps"
     set path "$data ps, $cells [expr {$cells == 1 ? "cell" : "cells"}], $nets ps in nets"
-    return [list $check [literal $start] [literal $end] $signoff $own $largest $path $note]
+    return [list $check [literal $start] [literal $end] $own $signoff $difference $largest $path $note]
 }
 
 proc rst_table {title lines} {
     set text [list ".. list-table:: $title" "   :header-rows: 1" ""]
-    foreach line [concat [list {Check Start End "Sign-off slack (ps)" "Own slack (ps)" "Largest stage" "Data path" Note}] $lines] {
+    foreach line [concat [list {Check Start End "Own slack (ps)" "Sign-off slack (ps)" "Own minus sign-off (ps)" "Largest stage" "Data path" Note}] $lines] {
         lappend text "   * - [lindex $line 0]"
         foreach cell [lrange $line 1 end] {
             lappend text [string trimright "     - $cell"]
@@ -94,7 +94,8 @@ set out [open $rst_file w]
 puts $out "Worst paths of the sign-off run in $signoff_dir, functional mode, setup at"
 puts $out "SS and hold at FF. Start, end and sign-off slack are sign-off's own rows"
 puts $out "(timing/func/SS and FF, sta.tsv). The own slack and the largest stage come"
-puts $out "from a timing session on that run's database and parasitics. An own search"
+puts $out "from a timing session on that run's database and parasitics, and the"
+puts $out "difference between the two slacks is given for information. An own search"
 puts $out "stands in where no sign-off row falls in the group, because each row holds"
 puts $out "only the worst path into its endpoint.\n"
 dict for {key title} $titles {
