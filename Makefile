@@ -23,7 +23,7 @@ export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export NETLIST
 
-.PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-run signoff-timing picture \
+.PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-release signoff-run signoff-timing picture \
 	check-floorplan check-floorplan-fails early FORCE
 .DELETE_ON_ERROR:
 
@@ -59,6 +59,12 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@$$(PINNED) $$(ROUTER) flow/$(2).tcl > $$(LOGS)/$(1).log 2>&1 || { tail -20 $$(LOGS)/$(1).log; exit 1; }
 endef
 
+# Stages after placement time both corners with the test controls free
+CORNER_SETUP := flow/read_corners.tcl flow/report.tcl constraints/tuba_tlc_layout.sdc
+
+# A layout made elsewhere (LAYOUT_FROM) is taken as it is, so that its
+# views are made without these stages.
+ifeq ($(LAYOUT_FROM),)
 $(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,2_pins,pins,$(BUILD)/1_floorplan.odb))
 $(eval $(call layout_stage,3_power,power,$(BUILD)/2_pins.odb))
@@ -67,8 +73,6 @@ $(eval $(call layout_stage,5_global_place,global_place,$(BUILD)/4_scan_swap.odb)
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,$(BUILD)/5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,detail_place,$(BUILD)/6_scan_stitch.odb))
 
-# Stages after placement time both corners with the test controls free
-CORNER_SETUP := flow/read_corners.tcl flow/report.tcl constraints/tuba_tlc_layout.sdc
 $(eval $(call layout_stage,8_cts,cts,$(BUILD)/7_detail_place.odb $(CORNER_SETUP)))
 $(eval $(call layout_stage,9_global_route,global_route,$(BUILD)/8_cts.odb $(CORNER_SETUP)))
 $(eval $(call layout_stage,10_route,route,$(BUILD)/9_global_route.odb $(CORNER_SETUP)))
@@ -84,6 +88,7 @@ $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	@echo "gds"
 	@klayout -zz -rd def_path=$(BUILD)/final.def -rd gds_path=$@ -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+endif
 
 floorplan: $(BUILD)/4_scan_swap.odb
 
@@ -192,6 +197,7 @@ signoff-timing: $(BUILD)/final.gds
 # command, each whatever the steps before it gave. Only a SIGNOFF PASS
 # counts as passed, and the target fails if any step did.
 SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_STEPS := signoff-run scan-sim xprop-sim slvt-share port-slack-view check-floorplan views-check liberty-slack \
 	placement-table worst-paths
 SIGNOFF_FLAGS ?=
@@ -199,22 +205,35 @@ ROUTED_LAYOUT := VERIFY_NETLIST=$(BUILD)/final.v FLOORPLAN_PLACED_DEF=$(BUILD)/f
 
 signoff-run: views
 	@mkdir -p $(LOGS)
-	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log
 	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log
 
-signoff: views
-	@passed=0; failed=0; summary=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		begun=$$(date +%s); echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step $(ROUTED_LAYOUT); then passed=$$((passed + 1)); verdict=passed; \
-		else failed=$$((failed + 1)); verdict=FAILED; fi; \
-		line=$$(printf '%-16s %-7s %5d s' $$step $$verdict $$(( $$(date +%s) - begun ))); \
-		echo "== $$line"; summary="$$summary$$line\n"; \
-	done; \
-	echo "== summary"; printf "$$summary"; \
-	grep -h '^SIGNOFF ' $(LOGS)/signoff.log 2>/dev/null | tail -1; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+# Run each step whatever the steps before it gave
+# Arguments: steps, variables for every step, summary title, sign-off log.
+define run_steps
+passed=0; failed=0; summary=""; \
+for step in $(1); do \
+	begun=$$(date +%s); echo "== $$step"; \
+	if $(MAKE) --no-print-directory $$step $(2); then passed=$$((passed + 1)); verdict=passed; \
+	else failed=$$((failed + 1)); verdict=FAILED; fi; \
+	line=$$(printf '%-22s %-7s %5d s' $$step $$verdict $$(( $$(date +%s) - begun ))); \
+	echo "== $$line"; summary="$$summary$$line\n"; \
+done; \
+echo "== summary of $(3)"; printf "$$summary"; \
+grep -h '^SIGNOFF ' $(4) 2>/dev/null | tail -1; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
+# Both releases are signed off, each whatever the other gave.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-release: views
+	@$(call run_steps,$(SIGNOFF_STEPS),$(ROUTED_LAYOUT),release 1.0,$(LOGS)/signoff.log)
 
 # Picture of the placed layout
 picture: $(BUILD)/layout.png
@@ -247,3 +266,6 @@ check-floorplan-fails: $(BUILD)/7_detail_place.odb
 # Early sign-off of constraints and taps on the placed layout
 early: $(BUILD)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/7_detail_place.def --out $(BUILD)/early
+
+# Release 1.1
+include eco/eco.mk
