@@ -188,10 +188,11 @@ findings follow.
    * - C7
      - ``HISTORY_MISS`` is set at every start-up while the history fills.
      - low
-     - Not adopted: the start-up misses are real reads of beats that are not
-       in the history, and the bring-up sequence clears the flags once the
-       history holds the delay.
-     - integration notes
+     - Not adopted in release 1.0, whose bring-up sequence clears the flags
+       once the history holds the delay. Release 1.1 sets the flag only on
+       reads 258 beats or more behind the newest one, so start-up reads no
+       longer set it (see the review of release 1.1 below).
+     - ``core_reset`` of release 1.1, ``make bench-history-fails``
    * - C8
      - The one-beat slack of the history depends on the phase of an
        antenna's transmit and receive beats when the anchor is taken.
@@ -300,3 +301,65 @@ rebuild that answers them.
      - low
      - The GDS is written without a timestamp.
      - run 011
+
+Review of release 1.1
+---------------------
+
+The change of the history-miss rule and the ECO that carries it were
+reviewed against the requirements and the changed plan alone. The first rule
+called a read a start-up read when d was below 2^15, at least the written
+count, and the written count was below 511. The review showed two cases that
+it missed, and the rule was changed before the ECO was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the first rule, a transmit stream that stops for 32,770 receive
+       beats turns its misses into start-up reads, and a transmit stream 300
+       beats ahead of an antenna that anchored at w = 1 reads d = 555 with
+       no flag, though the pairing is 300 beats out.
+     - medium
+     - The flag is set by every read with d of 258 or more, which no
+       history can hold. Start-up reads are those with d below 258 and at
+       least the written count. The rule needs no count of 2^15 or 511.
+     - ``core_reset`` of release 1.1, phases (a) to (g)
+   * - E2
+     - New gates come after the hold ECO, so the 15 ps hold margin could be
+       lost on the changed paths.
+     - medium
+     - The ECO script times the changed layout on extracted wires and
+       repairs to the flow's setup margin and the 15 ps hold margin when
+       either is missed. It was not needed (worst hold at FF 15.00 ps).
+     - ``eco/layout.tcl``, sign-off ``slack``
+   * - E3
+     - Comparing the netlists on random states locates the change but
+       proves nothing, and test inputs were not stated.
+     - low
+     - The comparison only locates the logic to copy (scan inputs are left
+       out, as in functional mode). The patched layout is proved equal to
+       the resynthesized patched RTL by sign-off's ``equiv`` and to the
+       patched RTL by ``rtl``, and by the equivalence checker in
+       ``make eco1-equivalence``.
+     - sign-off ``equiv``, ``rtl``
+   * - E4
+     - A transmit stall of about 65,000 receive beats wraps d below 258
+       again, so old words are read without a flag.
+     - low
+     - Not changed: the flag is set long before, and it stays set until
+       cleared. The plan tells you to re-anchor after the stall.
+     - plan, History
+   * - E5
+     - ``make worst-paths`` failed when its own slack differed from
+       sign-off's by more than 1 ps, which tested sign-off's timing.
+     - low
+     - The difference is printed beside sign-off's slack as information,
+       and the script fails only on inputs that it cannot read or a group
+       whose path it cannot find.
+     - ``make worst-paths``, ``make worst-paths-fails``

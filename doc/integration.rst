@@ -257,9 +257,13 @@ Bring-up sequence
    enable, and ``THRESHOLD``.
 3. Start the transmit streams, then the receive streams. An antenna anchors at
    its first receive beat after its first transmit beat.
-4. Write ``FLAGS`` with ones to clear the start-up history-miss flags once the
-   history holds the delay.
-5. After a transmit stream restarts, write ``REANCHOR`` for its antenna.
+4. After a transmit stream restarts, write ``REANCHOR`` for its antenna.
+
+In release 1.1 the start-up reads made while the history fills do not set
+``HISTORY_MISS``, so a set flag is a real miss and can serve as an alarm or
+a health check from the first beat. Release 1.0 sets it at every start-up,
+so with that release write ``FLAGS`` with ones once the history holds the
+delay.
 
 The anchor captures the transmit count in the cycle of the receive beat, and
 counts a transmit beat of that same cycle. If an antenna's transmit beats
@@ -293,8 +297,10 @@ Known points
 - The SRAM views are typical only, so SRAM paths, power and drop are
   estimates.
 - The timing models' clock-to-output arcs are not derated (see Timing models).
-- ``HISTORY_MISS`` is set while an antenna's history fills after a reset, and
-  the bring-up sequence clears it.
+- In release 1.0, ``HISTORY_MISS`` is set while an antenna's history fills
+  after a reset. Release 1.1 sets it on real misses only.
+- The ``ID`` register reads version 1 in both releases, so software cannot
+  tell release 1.1 from 1.0 by register.
 - In test mode every slot writes the taps, so adapted estimates are not
   meaningful there.
 - A mutant that writes a partial estimate two cycles early survives one draw

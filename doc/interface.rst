@@ -282,6 +282,20 @@ Flags and alarm
    below the residual power of an enabled antenna, the cause is set again by
    the next status set.
 
+History misses
+   ``HISTORY_MISS[a]`` is set when the generator reads, for antenna a, a
+   transmit beat that lies 258 beats or more behind the newest one, so that
+   no history can hold it. That covers a beat that has been overwritten, one
+   that has not arrived yet (a delay lowered past the newest beat, or a
+   transmit stream that has stopped), and one further back than the history
+   reaches. A read of a nearer beat that came before the antenna's first
+   transmit beat since the core reset is a start-up read: it gives a zero
+   basis sample and sets no flag. A re-anchor keeps the history and the
+   written count, so the reads after it follow the same rule. This is
+   release 1.1's rule. Release 1.0 also
+   sets the flag on start-up reads, so with it every core reset sets the
+   flags of the antennas that start.
+
 Accesses that meet
 ------------------
 

@@ -227,9 +227,26 @@ the word that leaves them is written to the SRAM in cycle c + 2. A generator
 read of the same SRAM in that cycle moves to the next one. The generator
 judges and selects its word as the history stood after the transmit beats
 that its receive beat counted, however the later transmit beats of the
-antenna fall. A read of any other
-beat gives x1 = x2 = 0 and sets the antenna's history-miss flag. Because d is
-modular, the counts wrap after 65,536 beats without any effect.
+antenna fall. A read of any other beat gives x1 = x2 = 0.
+
+Such a read sets the antenna's history-miss flag when d is 258 or more,
+because no history holds that beat: it has been overwritten, it has not
+arrived yet (d wraps round to near 2^16), or it lies further back than the
+history reaches. A read with d below 258 that is outside the history is a start-up
+read, of a beat from before the antenna's first transmit beat since the core
+became ready (d at least the written count), and sets no flag. Start-up reads
+are the ones made while the history fills after a core reset, so a set flag
+always means that the pairing points outside the history.
+
+A re-anchor keeps the history and the written count, because the beats
+written before it are still the antenna's transmit signal, so reads after a
+re-anchor follow the same rule. Because d is modular, the counts wrap after
+65,536 beats without any effect on a running antenna. If an antenna's
+transmit stream stops while its receive stream runs on for about 65,000
+beats, d wraps below 258 again and the old words are read without a flag.
+The flag has been set by then, and the antenna needs a re-anchor once its
+transmit stream restarts. Release 1.0 set the flag on start-up reads too
+(see Releases).
 
 Anchor
 ~~~~~~
@@ -761,3 +778,25 @@ synthesized netlist of that RTL: a 4:3 die of 167.40 x 125.55 um (21,017 um2)
 around a core of 163.08 x 122.31 um, which gives 51.78% starting utilization.
 A later change to the RTL needs a reason from a report, a review or a
 failing test.
+
+Releases
+--------
+
+Release 1.0 is the design of the frozen RTL, built by ``make gds``. Release
+1.1 changes one rule, so that ``HISTORY_MISS`` reports only real misses: a
+start-up read (see History) no longer sets it. The change is a functional ECO
+on the routed layout of release 1.0, after its hold ECO and before fill. The
+frozen RTL, testbench, model and flow scripts stay as they are, so ``make``
+still rebuilds release 1.0 exactly. The RTL, model and test changes are the
+patch ``eco/history_miss.patch``, which ``make eco1`` applies to a copy in
+``build/eco1``.
+
+The ECO resynthesizes the patched copy, compares the next state of every
+register, SRAM input and output port between that netlist and the routed one
+on random states, and copies the logic that changed into the routed database.
+Only the next state of ``events[3:0]`` in the sequencer changes. New gates
+are placed in free sites near the cells that they join, every other cell
+stays where it is, and only the nets whose pins changed are routed again.
+Release 1.1 has its own sign-off configuration, ``signoff/tuba_tlc_eco1.toml``,
+with the same limits, a ``[frozen]`` table against release 1.0's routed
+layout, and goals on the size of the change.
