@@ -12,7 +12,8 @@ ECO_RTL := $(addprefix $(ECO)/,$(DESIGN_FILES))
 ECO_SOURCES := $(DESIGN_FILES) tb/tuba_tlc_tb.sv model/tlc_model.py model/gen_vectors.py design.json
 SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts [join $$slow_libs " "]' | tclsh)
 
-.PHONY: eco1 eco1-sources eco1-equivalence eco1-views signoff-eco1 bench-history-fails
+.PHONY: eco1 eco1-sources eco1-equivalence eco1-views signoff-eco1 bench-history-fails eco1-views-compare \
+	eco1-views-compare-fails eco1-patch-fails
 
 eco1: $(ECO_FLOW)/final.gds
 
@@ -114,7 +115,8 @@ eco1-views: $(ECO_FLOW)/final.gds
 # step under the name of the target that it wraps.
 ECO_VIEW_STEPS := signoff-run port-slack-view views-check
 ECO_LAYOUT_STEPS := scan-sim xprop-sim slvt-share check-floorplan
-ECO_SIGNOFF_STEPS := eco1-signoff-run eco1-equivalence $(addprefix eco1-,$(ECO_LAYOUT_STEPS)) eco1-port-slack-view eco1-views-check
+ECO_SIGNOFF_STEPS := eco1-signoff-run eco1-equivalence $(addprefix eco1-,$(ECO_LAYOUT_STEPS)) eco1-port-slack-view eco1-views-check \
+	eco1-views-compare eco1-views-compare-fails eco1-patch-fails
 
 .PHONY: $(addprefix eco1-,$(ECO_VIEW_STEPS) $(ECO_LAYOUT_STEPS))
 
@@ -144,3 +146,28 @@ bench-history-fails: $(ECO)/design.json
 	if ! grep -q "^ERROR .*APBR event [0-9]* address 020: " $$log; then \
 		echo "bench-history-fails: FAIL, the run failed for another reason"; exit 1; fi; \
 	echo "bench-history-fails: PASS, the core_reset run failed on the release 1.0 RTL"
+
+# Views of both releases side by side
+# The LEF pins must match. The numbers of the timing models, the hand-off
+# constraints and the port-slack table are compared as information.
+eco1-views-compare: views eco1-views
+	@python3 scripts/views_compare.py $(VIEWS) $(ECO)/views | tee $(ECO)/views_compare.txt; exit $${PIPESTATUS[0]}
+
+# The comparison must fail on a LEF that lacks a pin.
+eco1-views-compare-fails: eco1-views
+	@rm -rf $(ECO)/views_bad && mkdir -p $(ECO)/views_bad && cp -rs $(CURDIR)/$(ECO)/views/. $(ECO)/views_bad/
+	@rm $(ECO)/views_bad/$(TOP).lef && \
+		awk '/^  PIN rx_tdata\[5\]$$/ { skip = 1 } !skip { print } /^  END rx_tdata\[5\]$$/ { skip = 0 }' \
+		$(ECO)/views/$(TOP).lef > $(ECO)/views_bad/$(TOP).lef
+	@if python3 scripts/views_compare.py $(ECO)/views $(ECO)/views_bad > $(ECO)/views_bad.log 2>&1; then \
+		cat $(ECO)/views_bad.log; echo "the views comparison passed a LEF without a pin"; exit 1; fi
+	@grep '^FAIL' $(ECO)/views_bad.log
+	@echo "the views comparison failed on a LEF without a pin, as it must"
+
+# The patch script must fail when the new netlist changes nothing.
+eco1-patch-fails: $(ECO)/start.v $(NETLIST)
+	@if python3 eco/logic_patch.py --layout $(ECO)/start.v --synthesis $(NETLIST) --liberty $(SLOW_LIBS) \
+		--tcl $(ECO)/unchanged_edit.tcl --report $(ECO)/unchanged_patch.txt > $(ECO_LOGS)/unchanged_patch.log 2>&1; then \
+		tail -3 $(ECO_LOGS)/unchanged_patch.log; echo "the patch script patched a netlist with no change"; exit 1; fi
+	@grep '^patch: FAIL' $(ECO_LOGS)/unchanged_patch.log
+	@echo "the patch script failed on the release 1.0 netlist, as it must"

@@ -21,9 +21,9 @@ reason = "the ECO places new gates in free sites and moves no other cell; the fo
 # The patch needs one gate for the next state of each of events[3:0] and up
 # to two for the reach test and the valid bit, so at most 6 cells, with 2
 # more for hold buffers if the repair runs. It replaces the four gates that
-# formed that next state and the one that fed only them. Each pin of the new
-# and the removed cells changes its net, which gave 27 nets in the ECO run,
-# and the bound leaves room for the repair buffers' nets.
+# formed that next state and the one that fed only them. The pins of the new
+# and the removed cells lie on 27 nets, and the router moves some neighbours
+# of those (38 nets in all in the first sign-off of the ECO), so 40 nets.
 [[goal]]
 figure = "cells_added"
 max = 8

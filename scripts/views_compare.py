@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+# Hand-off views of two releases
+
+import argparse
+import os
+import re
+import sys
+
+NUMBER = re.compile(r'-?\d+\.?\d*(?:[eE][-+]?\d+)?')
+
+
+class CompareError(Exception):
+    pass
+
+
+def read(path):
+    if not os.path.isfile(path):
+        raise CompareError(f'missing view {path}')
+    with open(path) as handle:
+        return handle.read()
+
+
+# Split a text into its words and numbers
+def tokens(text):
+    parts = []
+    position = 0
+    for match in NUMBER.finditer(text):
+        parts.append(('text', text[position:match.start()]))
+        parts.append(('number', match.group()))
+        position = match.end()
+    parts.append(('text', text[position:]))
+    return parts
+
+
+# Compare two files that differ in numbers alone
+def numbers_only(old_text, new_text, name):
+    old_parts = tokens(old_text)
+    new_parts = tokens(new_text)
+    if len(old_parts) != len(new_parts):
+        raise CompareError(f'{name}: the files differ in more than numbers')
+    largest = 0.0
+    where = ''
+    changed = 0
+    for index, ((old_kind, old_value), (new_kind, new_value)) in enumerate(zip(old_parts, new_parts)):
+        if old_kind == 'text':
+            if old_value != new_value:
+                raise CompareError(f'{name}: the files differ in text near "{old_value.strip()[:40]}"')
+            continue
+        if old_value == new_value:
+            continue
+        changed += 1
+        difference = abs(float(new_value) - float(old_value))
+        if difference > largest:
+            largest = difference
+            where = index
+    return changed, largest, place(old_parts, where)
+
+
+# Name the pin and arc, or the line, before a token
+def place(parts, index):
+    if index == '':
+        return ''
+    before = ''.join(value for kind, value in parts[:index])
+    pins = re.findall(r'\bpin\s*\(\s*"?([^")\s]+)', before)
+    related = re.findall(r'related_pin\s*:\s*"?([^";\s]+)', before)
+    if pins:
+        return f'pin {pins[-1]}' + (f', related pin {related[-1]}' if related else '')
+    return before.strip().splitlines()[-1][-50:] if before.strip() else ''
+
+
+# Pins of a LEF abstract
+def lef_pins(text):
+    return re.findall(r'^\s*PIN (\S+)$', text, re.M)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Compare the hand-off views of two releases.')
+    parser.add_argument('old')
+    parser.add_argument('new')
+    arguments = parser.parse_args()
+
+    print(f'views of {arguments.new} against {arguments.old}')
+    lef = 'tuba_tlc.lef'
+    old_lef = read(os.path.join(arguments.old, lef))
+    new_lef = read(os.path.join(arguments.new, lef))
+    if lef_pins(old_lef) != lef_pins(new_lef):
+        raise CompareError('the LEF pins differ')
+    state = 'identical' if old_lef == new_lef else 'same pins, other lines differ'
+    print(f'{lef:34} {state}, {len(lef_pins(new_lef))} pins')
+
+    for name in ('tuba_tlc_SS.lib', 'tuba_tlc_FF.lib', 'sdc/tuba_tlc_func_SS.sdc', 'sdc/tuba_tlc_func_FF.sdc',
+                 'sdc/tuba_tlc_shift_SS.sdc', 'sdc/tuba_tlc_shift_FF.sdc'):
+        old_text = read(os.path.join(arguments.old, name))
+        new_text = read(os.path.join(arguments.new, name))
+        if name.endswith('.sdc'):
+            old_text = '\n'.join(line for line in old_text.splitlines() if not line.startswith('# on '))
+            new_text = '\n'.join(line for line in new_text.splitlines() if not line.startswith('# on '))
+        changed, largest, where = numbers_only(old_text, new_text, name)
+        if not changed:
+            print(f'{name:34} identical')
+        else:
+            print(f'{name:34} {changed} numbers differ, largest by {largest:.3f} ({where})')
+
+    name = 'tuba_tlc_port_slack.txt'
+    old_slack = port_slack(read(os.path.join(arguments.old, name)), name)
+    new_slack = port_slack(read(os.path.join(arguments.new, name)), name)
+    if old_slack.keys() != new_slack.keys():
+        raise CompareError(f'{name}: the two tables list other ports')
+    shifts = {port: new_slack[port] - old_slack[port] for port in old_slack}
+    port = max(shifts, key=lambda key: abs(shifts[key]))
+    print(f'{name:34} {len(shifts)} ports, largest change {shifts[port]:+.1f} ps at {port}, '
+          f'worst {min(old_slack.values()):.1f} ps before and {min(new_slack.values()):.1f} ps after')
+
+
+# Slack of each port group in a port-slack table
+def port_slack(text, name):
+    rows = {}
+    for line in text.splitlines()[1:]:
+        fields = line.split()
+        if len(fields) >= 3 and fields[1] in ('read', 'write'):
+            try:
+                rows[(fields[0], fields[1])] = float(fields[2])
+            except ValueError:
+                raise CompareError(f'{name}: cannot read the slack of "{line[:60]}"')
+    if not rows:
+        raise CompareError(f'{name}: no port rows')
+    return rows
+
+
+if __name__ == '__main__':
+    try:
+        main()
+    except CompareError as error:
+        print(f'FAIL  views compare: {error}')
+        sys.exit(1)
