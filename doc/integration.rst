@@ -52,6 +52,38 @@ is missing, does not read, or whose pins differ from the netlist's ports.
      - the timing model's port slack at the top set beside the block's own
        (see Timing models below)
 
+Release 1.1
+-----------
+
+Release 1.1 changes only when ``HISTORY_MISS`` is set (see Bring-up
+sequence). It is a functional ECO of release 1.0's routed layout: six gates
+were added and five removed in the sequencer's status logic, and no other
+cell moved. ``make eco1-views`` builds its views under ``build/eco1/views/``
+with the same file names, beside those of release 1.0 under
+``build/views/``. ``make eco1-views-compare`` sets them side by side. In run
+``clean2`` (run 013) it gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against release 1.0
+   * - LEF abstract
+     - identical, 248 signal pins and two supply pins
+   * - SS and FF timing models
+     - the same arcs, with values that moved by 0.39 ps at most (SS, arcs of
+       ``tx_tvalid`` from ``clk_core``) and 0.18 ps at FF
+   * - Hand-off constraints
+     - the same lines; the stated clock latency moved by 0.02 ps at most
+       (``clk_core`` 228.89 ps and ``pclk`` 135.66 ps at SS)
+   * - Port-slack table
+     - the same 15 ports; the largest change is 0.1 ps, and the worst port
+       keeps +96.7 ps
+
+So the top needs no change for release 1.1: the pins, edges and layers are
+those of release 1.0, and its timing models can stand in for each other
+within half a picosecond. Swap the views if you want the exact figures.
+
 Pins
 ----
 
