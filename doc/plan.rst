@@ -797,6 +797,7 @@ on random states, and copies the logic that changed into the routed database.
 Only the next state of ``events[3:0]`` in the sequencer changes. New gates
 are placed in free sites near the cells that they join, every other cell
 stays where it is, and only the nets whose pins changed are routed again.
+The flow's finishing stage then fills the rows, as for release 1.0.
 Release 1.1 has its own sign-off configuration, ``signoff/tuba_tlc_eco1.toml``,
 with the same limits, a ``[frozen]`` table against release 1.0's routed
 layout, and goals on the size of the change.

@@ -73,17 +73,26 @@ $(ECO)/edit.tcl: $(ECO)/edit.stamp
 		--tcl $@ --report $(ECO)/patch.txt > $(ECO_LOGS)/patch.log 2>&1 || { tail -20 $(ECO_LOGS)/patch.log; rm -f $@; exit 1; }
 	@tail -1 $(ECO_LOGS)/patch.log
 
-# Layout change, routing and fill
-$(ECO_FLOW)/final.stamp: $(ECO)/edit.tcl $(ECO_START)/11_eco.odb FORCE
+# Layout change and routing
+$(ECO_FLOW)/11_eco.stamp: $(ECO)/edit.tcl $(ECO_START)/11_eco.odb FORCE
 	@$(call stamp,$@,eco/layout.tcl $(FLOW_SETUP) $(CORNER_SETUP) $(ECO)/edit.tcl $(ECO_START)/11_eco.odb $(ECO_START)/11_eco.spef)
 
-$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.stamp
+$(ECO_FLOW)/11_eco.odb: $(ECO_FLOW)/11_eco.stamp
 	@echo "eco layout"
 	@mkdir -p $(ECO_FLOW)/reports $(ECO_LOGS)
 	@RESULTS_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports ECO_START_DB=$(ECO_START)/11_eco.odb \
 		ECO_START_SPEF=$(ECO_START)/11_eco.spef ECO_EDIT=$(ECO)/edit.tcl \
 		$(PINNED) $(ROUTER) eco/layout.tcl > $(ECO_LOGS)/layout.log 2>&1 || { tail -20 $(ECO_LOGS)/layout.log; exit 1; }
 	@sed -n '1,11p' $(ECO_FLOW)/reports/eco1_compare.txt
+
+# Fill, extraction and drop, by the flow's own finishing stage
+$(ECO_FLOW)/final.stamp: $(ECO_FLOW)/11_eco.odb FORCE
+	@$(call stamp,$@,flow/finish.tcl $(FLOW_SETUP) $(CORNER_SETUP) $(ECO_FLOW)/11_eco.odb)
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.stamp
+	@echo "eco finish"
+	@RESULTS_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports $(PINNED) $(ROUTER) flow/finish.tcl \
+		> $(ECO_LOGS)/finish.log 2>&1 || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
 
 $(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/final.odb FORCE
 	@$(call stamp,$@,flow/gds.py $(ECO_FLOW)/final.def)

@@ -193,30 +193,16 @@ foreach file [glob $reports/eco1*_drc.rpt] {
 set antennas [check_antennas -report_file $reports/eco1_antennas.txt]
 puts "eco: route violations $violations, antenna violations $antennas"
 
-# Fill every row
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Save before extraction
-# Extraction drops the router's patches, so the final database and DEF are
-# written first.
-save_stage final
-write_verilog $results/final.v
-
-# Time on extracted wires
-extract_parasitics -ext_model_file $rc_rules
-write_spef $results/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/final.spef
-}
-report_stage final
+# Save the routed change
+# The finishing stage of the flow fills, extracts and checks the drop on it,
+# as on the routed layout of release 1.0.
+save_stage 11_eco
 
 # Compare before and after
 set out [open $reports/eco1_compare.txt w]
 puts $out [format "%-20s %10s %10s" figure before after]
-puts $out [format "%-20s %10.2f %10.2f" setup_slow_ps $setup_before [worst_slack max slow]]
-puts $out [format "%-20s %10.2f %10.2f" hold_fast_ps $hold_before [worst_slack min fast]]
+puts $out [format "%-20s %10.2f %10.2f" setup_slow_ps $setup_before $setup_after]
+puts $out [format "%-20s %10.2f %10.2f" hold_fast_ps $hold_before $hold_after]
 foreach {figure value} [list cells_added [dict size $added] cells_removed $removed cells_moved $moved \
                             repair_cells $repaired nets_emptied $emptied nets_rerouted $touched \
                             route_violations $violations antenna_violations $antennas] {
@@ -231,15 +217,3 @@ dict for {name inst} $added {
 }
 close $out
 puts [exec cat $reports/eco1_compare.txt]
-
-# Check the supply drop
-foreach inst [get_cells -quiet -filter "ref_name == $macro_master" *] {
-    set_pdnsim_inst_power -inst [get_full_name $inst] -power $sram_power
-}
-set drop [open $reports/drop.txt w]
-foreach net {VDD VSS} {
-    with_output_to_variable text { analyze_power_grid -net $net -source_type FULL -voltage_file $reports/${net}_voltage.csv }
-    puts $drop $text
-}
-close $drop
-puts [read [open $reports/drop.txt]]

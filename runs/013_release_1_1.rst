@@ -58,9 +58,13 @@ Layout
 
 ``eco/layout.tcl`` applied the edit to ``11_eco.odb``, placed each new gate
 at the centre of the cells that it joins and legalized the new gates with
-every other cell locked, routed the changed nets incrementally, timed the
-result on extracted wires, filled and wrote the final database. The margins
-held, so no repair ran. The figures before and after come from the ECO script's
+every other cell locked, routed the changed nets incrementally and timed the
+result on extracted wires. The margins held, so no repair ran. The flow's
+own finishing stage (``flow/finish.tcl``) then filled the rows, wrote the
+final database and checked the drop, as for release 1.0. In run ``clean2``
+the ECO script still filled and finished by itself. It was then cut at the
+routed layout so that the finishing stage serves both releases, and the
+rebuild gave the same final DEF, netlist and GDS, byte for byte. The figures before and after come from the ECO script's
 report and from the two sign-off runs of ``clean2`` below:
 
 .. list-table::
@@ -81,8 +85,8 @@ report and from the two sign-off runs of ``clean2`` below:
    * - Hold slack, func at FF (sign-off)
      - +14.5 ps
      - +14.5 ps
-   * - Setup and hold on the flow's extraction
-     - +39.73 ps, +15.00 ps
+   * - Setup and hold on the flow's extraction (finishing stage)
+     - +39.73 ps, +15.00 ps (start)
      - +39.60 ps, +15.00 ps
    * - Placed cells, cell area
      - 54,550, 7,998.8 um2
