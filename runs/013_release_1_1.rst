@@ -160,6 +160,21 @@ views comparison gave:
    sdc/tuba_tlc_func_SS.sdc           14 numbers differ, largest by 0.020 (#   pclk)
    tuba_tlc_port_slack.txt            15 ports, largest change +0.1 ps at ('mac_tap[95:64]', 'read'), worst 96.7 ps before and 96.7 ps after
 
+Release run
+-----------
+
+Run ``rel11`` is ``signoff run signoff/tuba_tlc_eco1.toml --release -j 8`` on
+the build of ``clean2``, with the recorded ``runs/signoff.csv``. It took 33
+minutes and passed every release bar with nothing open:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 601 s
+   PASS  mutants      2 of 2 items passed, 1994 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tuba_tlc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Unchecked: mutants of the ECO configuration were drawn with the default seed
 only. The hand-edited RTL variants of the history rule ran in the simulator
 outside the repository, not in a make target.

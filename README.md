@@ -141,6 +141,13 @@ the same names as release 1.0's. Its LEF is identical, and its timing models
 and constraints differ from release 1.0's by less than half a picosecond, so
 the top needs no change (integration notes, Release 1.1).
 
+Release 1.1 is the commit whose message begins "Release 1.1". Its design
+files rebuild the layout that run `clean2` signed off from a fresh clone of
+commit `cbe47bf`, byte for byte, and the release run `rel11` passed
+`signoff run signoff/tuba_tlc_eco1.toml --release` on that build with
+nothing open: 30 checks, the record among them
+([runs/013_release_1_1.rst](runs/013_release_1_1.rst)).
+
 Closed for release 1.1: every target of the specification and every check of
 the sign-off command in its own configuration, with its frozen table and its
 goals on the size of the change, and every project script that judges its
