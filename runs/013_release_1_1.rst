@@ -175,6 +175,24 @@ minutes and passed every release bar with nothing open:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS tuba_tlc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Check of the release commit
+---------------------------
+
+Run ``relcheck11`` is ``make signoff SIGNOFF_FLAGS='-j 8'`` in a fresh clone
+of the release commit ``b8c48ef`` with an empty ``build/`` and home folder,
+so the record was compared for both configurations. It took 96 minutes. It
+rebuilt the final DEF and GDS of both releases byte for byte, and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS tuba_tlc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   10 passed, 0 failed
+   SIGNOFF PASS tuba_tlc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   11 passed, 0 failed
+
+``make ci`` in another fresh clone of the release commit, with an empty home
+folder and beside that run, gave 15 passed, 0 failed, in 14 min 18 s.
+
 Unchecked: mutants of the ECO configuration were drawn with the default seed
 only. The hand-edited RTL variants of the history rule ran in the simulator
 outside the repository, not in a make target.

@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 013_release_1_1,2026-12-21,77a2d99,signoff,45.4,0.0,14.5,0,0,10900,eco1a: sign-off of the release 1.1 ECO in the working checkout; 29 passed and record failed for want of a row; 7 of 7 own steps on the ECO layout
 013_release_1_1,2026-12-21,cbe47bf,signoff,45.4,0.0,14.5,0,0,10900,clean2: make signoff in a fresh clone; release 1.0 and release 1.1 SIGNOFF PASS with --record; 10 and 11 own steps pass; 6 cells added 5 removed 0 moved 38 nets rerouted
 013_release_1_1,2026-12-21,cbe47bf,signoff,45.4,0.0,14.5,0,0,10900,release run rel11: signoff --release of the release 1.1 configuration on the build of clean2; SIGNOFF PASS with 30 checks and the record; nothing open
+013_release_1_1,2026-12-21,b8c48ef,signoff,45.4,0.0,14.5,0,0,10900,relcheck11: make signoff in a fresh clone of the release 1.1 commit; both configurations SIGNOFF PASS with the record compared; 10 and 11 own steps pass; both layouts equal to clean2

@@ -146,7 +146,13 @@ files rebuild the layout that run `clean2` signed off from a fresh clone of
 commit `cbe47bf`, byte for byte, and the release run `rel11` passed
 `signoff run signoff/tuba_tlc_eco1.toml --release` on that build with
 nothing open: 30 checks, the record among them
-([runs/013_release_1_1.rst](runs/013_release_1_1.rst)).
+([runs/013_release_1_1.rst](runs/013_release_1_1.rst)). `make signoff` in a
+fresh clone of the release commit `b8c48ef` with an empty `build/` and home
+folder (run `relcheck11`) rebuilt both layouts byte for byte and gave
+SIGNOFF PASS for both configurations, 30 checks each with every figure equal
+to `runs/signoff.csv`, and passed all 10 and 11 of the project's steps.
+`make ci` passed in a fresh clone of the release commit with an empty home
+folder: 15 passed, 0 failed, in 14 min 18 s.
 
 Closed for release 1.1: every target of the specification and every check of
 the sign-off command in its own configuration, with its frozen table and its
