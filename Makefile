@@ -11,7 +11,17 @@ SHELL := /bin/bash
 BUILD := build/flow
 LOGS := $(BUILD)/logs
 NETLIST := $(BUILD)/synth/$(TOP).v
-FUNC_SDC := constraints/tuba_tlc_func.sdc constraints/tuba_tlc_common.sdc
+# Clock period of the layout
+# The constraints take the clk_core period from CLK_CORE_PERIOD_PS, and each
+# sign-off configuration sets its own for its modes. A stamp, written as
+# make reads this file, holds the value, so that a new period redoes
+# synthesis and every stage after it.
+LAYOUT_PERIOD_PS := 1000
+export CLK_CORE_PERIOD_PS := $(LAYOUT_PERIOD_PS)
+PERIOD_STAMP := $(BUILD)/period.txt
+$(shell mkdir -p $(BUILD) && echo "clk_core $(LAYOUT_PERIOD_PS) ps" > $(PERIOD_STAMP).new && \
+	if cmp -s $(PERIOD_STAMP).new $(PERIOD_STAMP); then rm $(PERIOD_STAMP).new; else mv $(PERIOD_STAMP).new $(PERIOD_STAMP); fi)
+FUNC_SDC := constraints/tuba_tlc_func.sdc constraints/tuba_tlc_common.sdc constraints/tuba_tlc_period.sdc $(PERIOD_STAMP)
 FLOW_SETUP := flow/settings.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(FUNC_SDC)
 VIEWER := openroad -no_splash -exit
 
@@ -148,7 +158,7 @@ $(VIEWS)/$(TOP).lef: $(VIEW_STAMPS)/abstract.stamp
 # Constraints of the timing models
 # The driving cell of the inputs is left out, because the model would add
 # its delay to every arc, those from the clock pins too.
-MODEL_SDC := $(addprefix $(VIEW_STAMPS)/model_sdc/,tuba_tlc_func.sdc tuba_tlc_common.sdc)
+MODEL_SDC := $(addprefix $(VIEW_STAMPS)/model_sdc/,tuba_tlc_func.sdc tuba_tlc_common.sdc tuba_tlc_period.sdc)
 
 $(VIEW_STAMPS)/model_sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)

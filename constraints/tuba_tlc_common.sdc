@@ -29,9 +29,9 @@ set_output_delay {*}$bank_outside -min 0 $apb_outputs
 # The handshakes hold each word until its toggle has passed a two-stage
 # synchronizer, so no phase relation of the clocks needs timing. A bound of
 # one core period keeps the toggles and held words short instead.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
 # Same bound from the core to the bank
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

@@ -1,5 +1,9 @@
 # Tuba-TLC scan shift mode
 
+# Period of the functional clk_core
+# The crossings keep their bound of one functional core period in this mode.
+source [file join [file dirname [info script]] tuba_tlc_period.sdc]
+
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name pclk -period 10000 [get_ports pclk]

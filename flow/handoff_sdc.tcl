@@ -31,17 +31,36 @@ foreach clock [all_clocks] {
 # the sign-off helper picks after the clock tree. A copy names the clock alone
 # and counts from its ideal edge instead, so that it reads in any session: the
 # mean arrival is added to an input delay and taken from an output delay.
-# Included files are copied in place.
+# Included files are copied in place, but for the file of the clk_core
+# period: its variables are set as it sets them, and each use of them below
+# is replaced by its value, so that the copy holds numbers only.
+set period_file tuba_tlc_period.sdc
+set constants {}
 proc resolve {file} {
-    global arrival corner
+    global arrival corner period_file constants
     set lines {}
     set outside {}
     set in [open $file]
     foreach line [split [string trimright [read $in] \n] \n] {
         if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
-            set included [resolve [file join [file dirname $file] $name]]
+            set included [file join [file dirname $file] $name]
+            if {$name eq $period_file} {
+                uplevel #0 [list source $included]
+                set names [regexp -all -inline -line {^set\s+(\w+)\s} [read [set period_in [open $included]]]]
+                close $period_in
+                foreach {whole variable} $names {
+                    dict set constants $variable [set ::$variable]
+                }
+                set terms [lmap {variable value} $constants {format "%s %s" $variable $value}]
+                lappend lines "# clk_core period and port budgets in ps, resolved below: [join $terms {, }]"
+                continue
+            }
+            set included [resolve $included]
             lappend lines {*}[lrange $included 1 end]
             continue
+        }
+        foreach {variable value} $constants {
+            regsub -all "\\\$$variable\\M" $line $value line
         }
         if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} {
             set terms [lmap {clock ps} $arrival {format "%s %s ps" $clock $ps}]
@@ -76,6 +95,14 @@ set lines [resolve $mode_sdc]
 set text [join $lines \n]
 if {[regexp {at_mean_arrival|/signoff/|\{\*\}\$} $text]} {
     error "unresolved port delay left in the copy of $mode_sdc"
+}
+if {![dict size $constants]} {
+    error "no clk_core period read from $period_file for the copy of $mode_sdc"
+}
+foreach variable [dict keys $constants] {
+    if {[regexp "\\\$$variable\\M" $text]} {
+        error "\$$variable left in the copy of $mode_sdc"
+    }
 }
 
 # Write the copy

@@ -4,7 +4,7 @@ CHECKS := build/ci
 CHECK_LOGS := $(CHECKS)/logs
 QUIET_LOG := grep -v '^read \|^\[INFO\|^generated-by\|^wrote '
 
-.PHONY: ci signoff-ci flow-check flow-check-fails equivalence equivalence-fails early-ci \
+.PHONY: ci grade-design grade-design-fails signoff-ci flow-check flow-check-fails equivalence equivalence-fails early-ci \
 	slvt-share slvt-share-fails port-slack port-slack-fails
 
 # The layout files are named here by recipes only, because the Makefile sets
@@ -12,7 +12,7 @@ QUIET_LOG := grep -v '^read \|^\[INFO\|^generated-by\|^wrote '
 layout = $(MAKE) --no-print-directory $(BUILD)/$(1) && mkdir -p $(CHECK_LOGS)
 
 # Continuous integration
-CI_STEPS := signoff-ci bench-test-mode-fails flow-check flow-check-fails equivalence equivalence-fails early-ci \
+CI_STEPS := grade-design grade-design-fails signoff-ci bench-test-mode-fails flow-check flow-check-fails equivalence equivalence-fails early-ci \
 	check-floorplan check-floorplan-fails slvt-share slvt-share-fails port-slack port-slack-fails
 
 ci:
@@ -31,6 +31,21 @@ ci:
 	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Design file of the 1.1 GHz grade
+# It must be design.json with the clk_core period and target at 0.909 ns, and
+# the check must fail on a design.json that differs elsewhere.
+grade-design:
+	@python3 scripts/grade_design.py --check
+
+grade-design-fails:
+	@mkdir -p $(CHECK_LOGS)
+	@sed 's/"seconds": \([0-9]*\)/"seconds": 1\1/' design.json > $(CHECKS)/design_changed.json
+	@if cmp -s design.json $(CHECKS)/design_changed.json; then echo "the changed design file equals design.json"; exit 1; fi
+	@if python3 scripts/grade_design.py --check --base $(CHECKS)/design_changed.json > $(CHECK_LOGS)/grade_design_fails.log 2>&1; then \
+		echo "the grade design check passed a grade file that does not follow its base"; exit 1; fi
+	@grep '^FAIL' $(CHECK_LOGS)/grade_design_fails.log
+	@echo "the grade design check failed on a base that differs from the grade file, as it must"
 
 # Sign-off of the RTL, the testbench and its mutants
 signoff-ci:

@@ -1,0 +1,106 @@
+# Tuba-TLC sign-off limits of the 1.1 GHz speed grade
+# The grade is the same block as signoff/tuba_tlc.limits.toml, with clk_core
+# at 909 ps. The DFEs on either side run on the same faster clock, so the
+# port budgets of clk_core are the specification's share of the period.
+
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 50,000 cells; the ceiling is twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+size_ratio = 1.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# IR-drop analysis takes each SRAM macro at 1.5 mW
+[power]
+macro_mw.fakeram_256x64 = 1.5
+
+# Core clock, functional, 1.1 GHz
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+# Core clock, scan shift at 100 MHz
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# APB clock, asynchronous to clk_core
+[[timing.clock]]
+name = "pclk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# TX carriers in, north edge: 450 ps of 1000
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+input_pct = [0.0, 45.0]
+
+# RX in and cleaned RX out, west edge: 650 ps of 1000
+[[timing.port]]
+name = ["rx_*", "clean_*"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+# APB4 and the alarm, south edge, on pclk
+[[timing.port]]
+name = ["apb_*", "alarm"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Every other timed port in scan shift, half the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+# Throughput: one RX beat every four cycles, 275 Msps at 909 ps
+[[goal]]
+figure = "bench_rx_interval_cycles"
+max = 4
+
+[[goal]]
+figure = "rx_msps"
+value = "1000 / (bench_rx_interval_cycles * period_ns)"
+min = 275.0
+
+# RX port to cleaned port
+[[goal]]
+figure = "bench_latency_cycles"
+max = 4
+
+# Adaptation loop: bit-exact with one antenna's beats 16 cycles apart
+[[goal]]
+figure = "bench_antenna_interval_cycles"
+max = 16
+
+# The outline frozen at the specification's RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 21018
+
+# Power on the workload at TT at 909 ps, as sign-off reports it
+[[goal]]
+figure = "power_mw"
+max = 28.0
