@@ -33,7 +33,7 @@ export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export NETLIST
 
-.PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-release signoff-run signoff-timing picture \
+.PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-release signoff-run signoff-timing picture failing-groups \
 	check-floorplan check-floorplan-fails early FORCE
 .DELETE_ON_ERROR:
 
@@ -201,6 +201,22 @@ include scripts/views.mk
 # Timing groups of sign-off on the routed layout
 signoff-timing: $(BUILD)/final.gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/signoff_timing -j 8
+
+# Failing setup endpoints by group
+# The endpoints of a sign-off run at SS are grouped by unit, and the worst
+# path of each failing group is timed again on that run's parasitics, at the
+# period of the run's configuration.
+GROUPS_RUN ?= build/signoff/tuba_tlc_1100mhz
+GROUPS_PERIOD_PS ?= 909
+GROUPS_DIR := build/failing_groups
+
+failing-groups:
+	@mkdir -p $(GROUPS_DIR)
+	@python3 scripts/failing_groups.py $(GROUPS_RUN)/timing/func/SS/sta.tsv --worst $(GROUPS_DIR)/worst.txt
+	@if [ -s $(GROUPS_DIR)/worst.txt ]; then \
+		CLK_CORE_PERIOD_PS=$(GROUPS_PERIOD_PS) GROUP_DB=$(BUILD)/final.odb GROUP_SPEF=$(GROUPS_RUN)/parasitics/SS.spef \
+		GROUP_WORST=$(GROUPS_DIR)/worst.txt $(PINNED) $(ROUTER) scripts/group_paths.tcl > $(GROUPS_DIR)/paths.log 2>&1; \
+		status=$$?; $(QUIET_LOG) $(GROUPS_DIR)/paths.log | grep -v STA-1212; exit $$status; fi
 
 # Sign-off of the routed layout
 # The project's own scripts run on the routed layout after the sign-off

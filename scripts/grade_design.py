@@ -1,15 +1,9 @@
 #!/usr/bin/env python3
-"""Write or check the design file of the 1.1 GHz grade.
-
-design_1100mhz.json is design.json with the clk_core period and target at
-0.909 ns, because sign-off runs the bench and the power workload at the period
-of the design file that a configuration names. Everything else is taken from
-design.json, so the two cannot drift apart.
-
-    python3 scripts/grade_design.py            writes design_1100mhz.json
-    python3 scripts/grade_design.py --check    fails unless the committed file is current
-    --base FILE and --grade FILE name other files, for the check's own test
-"""
+# Design file of the 1.1 GHz grade
+# Sign-off runs the bench and the power workload at the period of the design
+# file that a configuration names, so the grade has a copy of design.json
+# with clk_core at 0.909 ns. --check fails unless the committed copy is
+# current.
 import argparse
 import json
 import re
