@@ -124,10 +124,21 @@ VIEWS := build/views
 VIEW_STAMPS := $(BUILD)/views
 VIEW_CORNERS := SS FF
 HANDOFF_MODES := func shift
+
+# Speed grades
+# Each grade is named by its sign-off configuration and has its own hand-off
+# constraints and port-slack table. Both take the one layout's other views.
+GRADES := $(TOP) $(TOP)_1100mhz
+GRADE_PERIOD_$(TOP) := 1000
+GRADE_PERIOD_$(TOP)_1100mhz := 909
+$(foreach grade,$(GRADES),$(shell mkdir -p $(VIEW_STAMPS) && echo "clk_core $(GRADE_PERIOD_$(grade)) ps" > $(VIEW_STAMPS)/period_$(grade).txt.new && \
+	if cmp -s $(VIEW_STAMPS)/period_$(grade).txt.new $(VIEW_STAMPS)/period_$(grade).txt; then rm $(VIEW_STAMPS)/period_$(grade).txt.new; \
+	else mv $(VIEW_STAMPS)/period_$(grade).txt.new $(VIEW_STAMPS)/period_$(grade).txt; fi))
 VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sdc/$(TOP)_$(mode)_$(corner).sdc)) \
-	$(VIEWS)/$(TOP)_port_slack.txt
+	$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(VIEWS)/sdc/$(grade)_$(mode)_$(corner).sdc))) \
+	$(foreach grade,$(GRADES),$(VIEWS)/$(grade)_port_slack.txt)
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -178,29 +189,31 @@ endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(corner))))
 
-# Hand-off constraints, one mode and corner a session
+# Hand-off constraints, one grade, mode and corner a session
 # The committed port delays count from a register that the sign-off helper
 # picks on the routed block. The copies take that block's mean clock arrival
 # as a number, so that they read without the helper.
 define handoff_sdc
-$(VIEW_STAMPS)/handoff_$(1)_$(2).stamp: $(BUILD)/final.odb FORCE
+$(VIEW_STAMPS)/handoff_$(1)_$(2)_$(3).stamp: $(BUILD)/final.odb FORCE
 	@$$(call stamp,$$@,flow/handoff_sdc.tcl flow/settings.tcl $(BUILD)/final.odb $(BUILD)/final.spef \
-		constraints/$(TOP)_$(1).sdc constraints/$(TOP)_common.sdc)
+		constraints/$(TOP)_$(2).sdc constraints/$(TOP)_common.sdc constraints/$(TOP)_period.sdc $(VIEW_STAMPS)/period_$(1).txt)
 
-$(VIEWS)/sdc/$(TOP)_$(1)_$(2).sdc: $(VIEW_STAMPS)/handoff_$(1)_$(2).stamp
-	@echo "hand-off constraints $(1) $(2)"
-	@VIEW_CORNER=$(2) VIEW_SDC=constraints/$(TOP)_$(1).sdc VIEW_FILE=$$@ $$(PINNED) $$(ROUTER) flow/handoff_sdc.tcl \
-		> $$(LOGS)/handoff_sdc_$(1)_$(2).log 2>&1 || { tail -20 $$(LOGS)/handoff_sdc_$(1)_$(2).log; exit 1; }
+$(VIEWS)/sdc/$(1)_$(2)_$(3).sdc: $(VIEW_STAMPS)/handoff_$(1)_$(2)_$(3).stamp
+	@echo "hand-off constraints $(1) $(2) $(3)"
+	@CLK_CORE_PERIOD_PS=$(GRADE_PERIOD_$(1)) VIEW_CORNER=$(3) VIEW_SDC=constraints/$(TOP)_$(2).sdc VIEW_FILE=$$@ \
+		$$(PINNED) $$(ROUTER) flow/handoff_sdc.tcl \
+		> $$(LOGS)/handoff_sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $$(LOGS)/handoff_sdc_$(1)_$(2)_$(3).log; exit 1; }
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call handoff_sdc,$(grade),$(mode),$(corner))))))
 
 # Port-slack table and the checks of the views
 include scripts/views.mk
 
 # Timing groups of sign-off on the routed layout
 signoff-timing: $(BUILD)/final.gds
-	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/signoff_timing -j 8
+	signoff run signoff/$(TOP)_1100mhz.toml --only slack,electrical,clocks --out $(BUILD)/signoff_timing -j 8
 
 # Failing setup endpoints by group
 # The endpoints of a sign-off run at SS are grouped by unit, and the worst
@@ -222,17 +235,24 @@ failing-groups:
 # The project's own scripts run on the routed layout after the sign-off
 # command, each whatever the steps before it gave. Only a SIGNOFF PASS
 # counts as passed, and the target fails if any step did.
+# Both grades' configurations judge the one layout, each in a run of its own.
 SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_STEPS := signoff-run scan-sim xprop-sim slvt-share port-slack-view check-floorplan views-check liberty-slack \
-	placement-table worst-paths views-compare views-compare-fails
+SIGNOFF_STEPS := signoff-run signoff-run-1100mhz scan-sim xprop-sim slvt-share port-slack-view check-floorplan \
+	views-check liberty-slack placement-table worst-paths views-compare views-compare-fails
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := $(foreach grade,$(GRADES),$(LOGS)/signoff_$(grade).log)
 ROUTED_LAYOUT := VERIFY_NETLIST=$(BUILD)/final.v FLOORPLAN_PLACED_DEF=$(BUILD)/final.def SHARE_DEF=$(BUILD)/final.def
 
-signoff-run: views
+define signoff_grade
+.PHONY: $(1)
+$(1): views
 	@mkdir -p $(LOGS)
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log
-	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log
+	@signoff run signoff/$(2).toml $$(SIGNOFF_FLAGS) --out build/signoff/$(2) 2>&1 | tee $(LOGS)/signoff_$(2).log
+	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff_$(2).log
+endef
+
+$(eval $(call signoff_grade,signoff-run,$(TOP)))
+$(eval $(call signoff_grade,signoff-run-1100mhz,$(TOP)_1100mhz))
 
 # Run each step whatever the steps before it gave
 # Arguments: steps, variables for every step, summary title, sign-off log.
@@ -246,7 +266,7 @@ for step in $(1); do \
 	echo "== $$line"; summary="$$summary$$line\n"; \
 done; \
 echo "== summary of $(3)"; printf "$$summary"; \
-grep -h '^SIGNOFF ' $(4) 2>/dev/null | tail -1; \
+for log in $(4); do grep -h '^SIGNOFF ' $$log 2>/dev/null | tail -1; done; \
 echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
@@ -254,7 +274,7 @@ endef
 signoff: signoff-release
 
 signoff-release: views
-	@$(call run_steps,$(SIGNOFF_STEPS),$(ROUTED_LAYOUT),release 1.2,$(LOGS)/signoff.log)
+	@$(call run_steps,$(SIGNOFF_STEPS),$(ROUTED_LAYOUT),release 1.3,$(SIGNOFF_LOGS))
 
 # Picture of the placed layout
 picture: $(BUILD)/layout.png

@@ -21,7 +21,9 @@ placement-table:
 # Worst paths of a sign-off run
 # The router's own reader does not take the older database schema that
 # sign-off writes, so the open timer reads that database instead.
-WORST_SIGNOFF ?= build/signoff/tuba_tlc
+# The 1.1 GHz grade's run is timed at its own period.
+WORST_SIGNOFF ?= build/signoff/tuba_tlc_1100mhz
+WORST_PERIOD_PS ?= 909
 WORST_DIR ?= build/worst_paths
 WORST_CORES ?= 0-2
 WORST_THREADS ?= 3
@@ -29,7 +31,7 @@ WORST_TIMER ?= openroad -no_splash -exit
 WORST_QUIET := grep -v '^read \|STA-1212\|^\[INFO'
 
 # Time one corner of a sign-off folder: corner, folder, output folder
-worst_session = WORST_SIGNOFF=$(2) WORST_CORNER=$(1) WORST_OUT=$(3)/$(1).tsv WORST_THREADS=$(WORST_THREADS) \
+worst_session = CLK_CORE_PERIOD_PS=$(WORST_PERIOD_PS) WORST_SIGNOFF=$(2) WORST_CORNER=$(1) WORST_OUT=$(3)/$(1).tsv WORST_THREADS=$(WORST_THREADS) \
 	taskset -c $(WORST_CORES) $(WORST_TIMER) scripts/worst_paths.tcl 2>&1 | tee $(3)/$(1).log | $(WORST_QUIET); \
 	test $${PIPESTATUS[0]} -eq 0
 

@@ -149,7 +149,7 @@ set out_file $::env(SLACK_TABLE)
 file mkdir [file dirname $out_file]
 set out [open $out_file w]
 puts $out "Register file port slack from $database with parasitics $parasitics"
-puts $out "worst setup slack at the slow corner (SS), functional mode, $basis"
+puts $out "worst setup slack at the slow corner (SS), functional mode, clk_core at [format %g [get_property [get_clocks clk_core] period]] ps, $basis"
 puts $out ""
 puts $out [format "%-22s %-5s %10s  %-52s  %s" Port Kind "Slack (ps)" Paths "Worst path"]
 foreach line $table {

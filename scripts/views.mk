@@ -6,30 +6,40 @@ VIEW_CHECKS := $(VIEW_STAMPS)/check
 VIEWS_BAD := build/views_bad
 OPEN_ROUTER := $(PINNED) openroad -no_splash -exit
 OPEN_TIMER := $(PINNED) sta -no_splash -exit
-SIGNOFF_RUN ?= $(SIGNOFF_OUT)
-SIGNOFF_PARASITICS = $(SIGNOFF_RUN)/parasitics/SS.spef
-SIGNOFF_TIMING = $(SIGNOFF_RUN)/timing/func/SS/sta.tsv
+
+# Sign-off runs
+# Each grade is judged by the sign-off run of its own configuration, on the
+# same layout and parasitics.
+signoff_run = build/signoff/$(1)
+signoff_parasitics = $(call signoff_run,$(1))/parasitics/SS.spef
+signoff_timing = $(call signoff_run,$(1))/timing/func/SS/sta.tsv
 
 # A sign-off run has judged this layout when its report holds the DEF's hash
-signoff_judged = [ -f $(SIGNOFF_PARASITICS) ] && [ -f $(SIGNOFF_TIMING) ] && \
-	grep -qs "$$(sha256sum < $(BUILD)/final.def | cut -c1-64)" $(SIGNOFF_RUN)/report.json
+signoff_judged = [ -f $(call signoff_parasitics,$(1)) ] && [ -f $(call signoff_timing,$(1)) ] && \
+	grep -qs "$$(sha256sum < $(BUILD)/final.def | cut -c1-64)" $(call signoff_run,$(1))/report.json
 
-# Port-slack table
-# The routed database is timed on the sign-off run's own parasitics once that
-# run has judged this layout, and on the router's until then. The table's
-# first line names the files that it read.
-$(VIEW_STAMPS)/port_slack.stamp: $(BUILD)/final.odb FORCE
-	@if $(signoff_judged); then timing="$(SIGNOFF_PARASITICS) $(SIGNOFF_TIMING)"; else timing=$(BUILD)/final.spef; fi; \
-	$(call stamp,$@,scripts/port_slack.tcl flow/settings.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
-		$(FUNC_SDC) $(BUILD)/final.odb $$timing)
+# Port-slack table of each grade
+# The routed database is timed at the grade's period on the sign-off run's
+# own parasitics once that run has judged this layout, and on the router's
+# until then. The table's first line names the files that it read.
+define port_slack_view
+$(VIEW_STAMPS)/port_slack_$(1).stamp: $(BUILD)/final.odb FORCE
+	@if $$(call signoff_judged,$(1)); then timing="$$(call signoff_parasitics,$(1)) $$(call signoff_timing,$(1))"; \
+	else timing=$(BUILD)/final.spef; fi; \
+	$$(call stamp,$$@,scripts/port_slack.tcl flow/settings.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
+		$$(FUNC_SDC) $(VIEW_STAMPS)/period_$(1).txt $(BUILD)/final.odb $$$$timing)
 
-$(VIEWS)/$(TOP)_port_slack.txt: $(VIEW_STAMPS)/port_slack.stamp
+$(VIEWS)/$(1)_port_slack.txt: $(VIEW_STAMPS)/port_slack_$(1).stamp
 	@mkdir -p $(VIEWS)
-	@if $(signoff_judged); then set -- SLACK_SPEF=$(SIGNOFF_PARASITICS) SLACK_SIGNOFF=$(SIGNOFF_TIMING); \
+	@if $$(call signoff_judged,$(1)); then \
+		set -- SLACK_SPEF=$$(call signoff_parasitics,$(1)) SLACK_SIGNOFF=$$(call signoff_timing,$(1)); \
 	else set -- SLACK_SPEF=$(BUILD)/final.spef; fi; \
-	$(MAKE) --no-print-directory port-slack SLACK_DB=$(BUILD)/final.odb SLACK_TABLE=$@ "$$@"
+	$$(MAKE) --no-print-directory port-slack CLK_CORE_PERIOD_PS=$(GRADE_PERIOD_$(1)) SLACK_DB=$(BUILD)/final.odb SLACK_TABLE=$$@ "$$$$@"
+endef
 
-port-slack-view: $(VIEWS)/$(TOP)_port_slack.txt
+$(foreach grade,$(GRADES),$(eval $(call port_slack_view,$(grade))))
+
+port-slack-view: $(foreach grade,$(GRADES),$(VIEWS)/$(grade)_port_slack.txt)
 
 # Views check
 # Each corner's views are read at a top with two blocks, and each hand-off
@@ -37,18 +47,20 @@ port-slack-view: $(VIEWS)/$(TOP)_port_slack.txt
 views-check: views
 	@mkdir -p $(VIEW_CHECKS)
 	@status=0; \
-	for corner in $(VIEW_CORNERS); do \
-		log=$(VIEW_CHECKS)/views_$$corner.log; \
-		VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_ROWS=$(VIEW_CHECKS)/model_$$corner.tsv \
-			$(OPEN_ROUTER) scripts/views_check.tcl > $$log 2>&1 || status=1; \
-		grep -v '^\[INFO\|^  [A-Za-z]' $$log; \
-	done; \
-	for mode in $(HANDOFF_MODES); do \
+	for grade in $(GRADES); do \
 		for corner in $(VIEW_CORNERS); do \
-			log=$(VIEW_CHECKS)/sdc_$${mode}_$$corner.log; \
-			VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
-				$(OPEN_TIMER) scripts/views_sdc_check.tcl > $$log 2>&1 || status=1; \
-			grep -v '^\[INFO\|^read ' $$log; \
+			log=$(VIEW_CHECKS)/views_$${grade}_$$corner.log; \
+			VIEWS_DIR=$(VIEWS) VIEWS_GRADE=$$grade VIEWS_CORNER=$$corner VIEWS_ROWS=$(VIEW_CHECKS)/model_$${grade}_$$corner.tsv \
+				$(OPEN_ROUTER) scripts/views_check.tcl > $$log 2>&1 || status=1; \
+			grep -v '^\[INFO\|^  [A-Za-z]' $$log; \
+		done; \
+		for mode in $(HANDOFF_MODES); do \
+			for corner in $(VIEW_CORNERS); do \
+				log=$(VIEW_CHECKS)/sdc_$${grade}_$${mode}_$$corner.log; \
+				VIEWS_DIR=$(VIEWS) VIEWS_GRADE=$$grade VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+					$(OPEN_TIMER) scripts/views_sdc_check.tcl > $$log 2>&1 || status=1; \
+				grep -v '^\[INFO\|^read ' $$log; \
+			done; \
 		done; \
 	done; \
 	if [ $$status = 0 ]; then echo "the hand-off views passed"; else echo "FAIL  the hand-off views failed"; fi; \
@@ -90,47 +102,54 @@ views-check-fails: views
 
 # Timing model against port slack
 # The model's slack at the top is set beside the routed block's, timed with
-# the resolved hand-off constraints on the router's and on sign-off's
-# parasitics, and beside sign-off's own port slack.
-liberty-slack: views-check
-	@if ! { $(signoff_judged); }; then echo "FAIL  no sign-off run of this layout in $(SIGNOFF_RUN)"; exit 1; fi
+# each grade's resolved hand-off constraints on the router's and on
+# sign-off's parasitics, and beside that grade's sign-off port slack.
+define liberty_slack_grade
+.PHONY: liberty-slack-$(1)
+liberty-slack-$(1): views-check
+	@if ! { $(call signoff_judged,$(1)); }; then echo "FAIL  no sign-off run of this layout in $(call signoff_run,$(1))"; exit 1; fi
 	@for parasitics in router signoff; do \
-		if [ $$parasitics = router ]; then spef=$(BUILD)/final.spef; references=; \
-		else spef=$(SIGNOFF_PARASITICS); references=$(SIGNOFF_TIMING); fi; \
-		log=$(VIEW_CHECKS)/block_$$parasitics.log; \
-		SLACK_DB=$(BUILD)/final.odb SLACK_SPEF=$$spef SLACK_SDC=$(VIEWS)/sdc/$(TOP)_func_SS.sdc \
-			SLACK_REFERENCES=$$references SLACK_ROWS=$(VIEW_CHECKS)/block_$$parasitics.tsv \
-			$(PINNED) $(ROUTER) scripts/interface_slack.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-		$(QUIET_LOG) $$log; \
+		if [ $$$$parasitics = router ]; then spef=$(BUILD)/final.spef; references=; \
+		else spef=$(call signoff_parasitics,$(1)); references=$(call signoff_timing,$(1)); fi; \
+		log=$(VIEW_CHECKS)/block_$(1)_$$$$parasitics.log; \
+		SLACK_DB=$(BUILD)/final.odb SLACK_SPEF=$$$$spef SLACK_SDC=$(VIEWS)/sdc/$(1)_func_SS.sdc \
+			SLACK_REFERENCES=$$$$references SLACK_ROWS=$(VIEW_CHECKS)/block_$(1)_$$$$parasitics.tsv \
+			$(PINNED) $(ROUTER) scripts/interface_slack.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+		$(QUIET_LOG) $$$$log; \
 	done
-	@MODEL_ROWS=$(VIEW_CHECKS)/model_SS.tsv ROUTER_ROWS=$(VIEW_CHECKS)/block_router.tsv \
-		SIGNOFF_ROWS=$(VIEW_CHECKS)/block_signoff.tsv SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
-		SLACK_TABLE=$(VIEWS)/$(TOP)_liberty_slack.txt tclsh scripts/liberty_slack.tcl
+	@MODEL_ROWS=$(VIEW_CHECKS)/model_$(1)_SS.tsv ROUTER_ROWS=$(VIEW_CHECKS)/block_$(1)_router.tsv \
+		SIGNOFF_ROWS=$(VIEW_CHECKS)/block_$(1)_signoff.tsv SIGNOFF_TIMING=$(call signoff_timing,$(1)) \
+		SLACK_TABLE=$(VIEWS)/$(1)_liberty_slack.txt tclsh scripts/liberty_slack.tcl
+endef
 
-# Release 1.1's views
+$(foreach grade,$(GRADES),$(eval $(call liberty_slack_grade,$(grade))))
+
+liberty-slack: $(foreach grade,$(GRADES),liberty-slack-$(grade))
+
+# Release 1.2's views
 # They are rebuilt in a clone of the release commit in a folder of its own,
-# and the pins, models, constraints and port slack of this release are set
-# beside them. RELEASE11_VIEWS may name views built elsewhere.
-RELEASE11_COMMIT := b8c48ef
-RELEASE11 := build/release11
-RELEASE11_VIEWS ?= $(RELEASE11)/build/eco1/views
+# and the pins, models, constraints and port slack of this release's 1.0 GHz
+# grade are set beside them. RELEASE12_VIEWS may name views built elsewhere.
+RELEASE12_COMMIT := 1928e64
+RELEASE12 := build/release12
+RELEASE12_VIEWS ?= $(RELEASE12)/build/views
 VIEWS_COMPARED := $(VIEW_CHECKS)/compare
 
-$(RELEASE11)/build/eco1/views/$(TOP).lef:
-	@echo "release 1.1 views from $(RELEASE11_COMMIT)"
-	@mkdir -p $(LOGS) && rm -rf $(RELEASE11)
-	@git clone -q --no-checkout . $(RELEASE11) && git -C $(RELEASE11) checkout -q $(RELEASE11_COMMIT)
-	@$(MAKE) -C $(RELEASE11) --no-print-directory eco1-views > $(LOGS)/release11_views.log 2>&1 || \
-		{ tail -20 $(LOGS)/release11_views.log; exit 1; }
+$(RELEASE12)/build/views/$(TOP).lef:
+	@echo "release 1.2 views from $(RELEASE12_COMMIT)"
+	@mkdir -p $(LOGS) && rm -rf $(RELEASE12)
+	@git clone -q --no-checkout . $(RELEASE12) && git -C $(RELEASE12) checkout -q $(RELEASE12_COMMIT)
+	@env -u CLK_CORE_PERIOD_PS -u MAKEFLAGS $(MAKE) -C $(RELEASE12) --no-print-directory views > $(LOGS)/release12_views.log 2>&1 || \
+		{ tail -20 $(LOGS)/release12_views.log; exit 1; }
 
 .PHONY: views-compare views-compare-fails
 
-views-compare: views $(RELEASE11_VIEWS)/$(TOP).lef
+views-compare: views $(RELEASE12_VIEWS)/$(TOP).lef
 	@mkdir -p $(VIEWS_COMPARED)
-	@python3 scripts/views_compare.py $(RELEASE11_VIEWS) $(VIEWS) | tee $(VIEWS_COMPARED)/release11.txt; exit $${PIPESTATUS[0]}
+	@python3 scripts/views_compare.py $(RELEASE12_VIEWS) $(VIEWS) | tee $(VIEWS_COMPARED)/release12.txt; exit $${PIPESTATUS[0]}
 
 # Compare against a LEF without one pin and a model with an arc of no type
-views-compare-fails: views $(RELEASE11_VIEWS)/$(TOP).lef
+views-compare-fails: views $(RELEASE12_VIEWS)/$(TOP).lef
 	@rm -rf $(VIEWS_BAD)/compare && mkdir -p $(VIEWS_BAD)/compare && cp -rs $(CURDIR)/$(VIEWS)/. $(VIEWS_BAD)/compare/
 	@rm $(VIEWS_BAD)/compare/$(TOP).lef && \
 		awk '/^  PIN rx_tdata\[5\]$$/ { skip = 1 } !skip { print } /^  END rx_tdata\[5\]$$/ { skip = 0 }' \
@@ -143,7 +162,7 @@ views-compare-fails: views $(RELEASE11_VIEWS)/$(TOP).lef
 	@rm $(VIEWS_BAD)/compare_model/$(TOP)_SS.lib && \
 		awk '!done && /timing_type : rising_edge;/ { done = 1; next } { print }' \
 		$(VIEWS)/$(TOP)_SS.lib > $(VIEWS_BAD)/compare_model/$(TOP)_SS.lib
-	@if python3 scripts/views_compare.py $(RELEASE11_VIEWS) $(VIEWS_BAD)/compare_model > $(VIEWS_BAD)/compare_model.log 2>&1; then \
+	@if python3 scripts/views_compare.py $(RELEASE12_VIEWS) $(VIEWS_BAD)/compare_model > $(VIEWS_BAD)/compare_model.log 2>&1; then \
 		cat $(VIEWS_BAD)/compare_model.log; echo "the views comparison passed a model with an arc of no type"; exit 1; fi
 	@grep '^FAIL' $(VIEWS_BAD)/compare_model.log
 	@echo "the views comparison failed on a model with an arc of no type, as it must"

@@ -6,12 +6,13 @@ set corner $::env(VIEWS_CORNER)
 set lef $views/$top.lef
 set liberty $views/${top}_$corner.lib
 set netlist $views/$top.v
-set handoff_sdc $views/sdc/${top}_func_$corner.sdc
-set port_slack $views/${top}_port_slack.txt
+set grade [expr {[info exists ::env(VIEWS_GRADE)] ? $::env(VIEWS_GRADE) : $top}]
+set handoff_sdc $views/sdc/${grade}_func_$corner.sdc
+set port_slack $views/${grade}_port_slack.txt
 set top_netlist tests/cases/views_top.v
 set top_sdc tests/cases/views_top.sdc
 set failures 0
-puts "views in $views at $corner"
+puts "views of $grade in $views at $corner"
 
 # Find every view
 foreach file [list $lef $liberty $netlist $handoff_sdc $port_slack $top_netlist $top_sdc] {
@@ -141,12 +142,16 @@ if {[llength $differences]} {
     puts "pass  pins: [llength $names] pins agree in LEF, Liberty and netlist, bus bits included"
 }
 
-# Take the clock latency of the hand-off constraints
+# Take the clock latency and period of the hand-off constraints
 set latency {}
+set periods {}
 set in [open $handoff_sdc]
 foreach line [split [read $in] \n] {
     if {[regexp {^#\s+(clk_core|pclk)\s+([0-9.]+) ps$} $line -> clock ps]} {
         dict set latency $clock $ps
+    }
+    if {[regexp {^create_clock -name clk_core -period ([0-9.]+) } $line -> ps]} {
+        lappend periods $ps
     }
 }
 close $in
@@ -154,9 +159,14 @@ if {[dict size $latency] != 2} {
     puts "FAIL  hand-off constraints: no clock latency in the header of $handoff_sdc"
     exit 1
 }
+if {[llength $periods] != 1} {
+    puts "FAIL  hand-off constraints: no single clk_core period in $handoff_sdc"
+    exit 1
+}
 set ::core_latency [dict get $latency clk_core]
 set ::bank_latency [dict get $latency pclk]
-puts "outside logic clocked at clk_core $::core_latency ps, pclk $::bank_latency ps (from $handoff_sdc)"
+set ::core_period [lindex $periods 0]
+puts "outside logic clocked at clk_core $::core_latency ps, pclk $::bank_latency ps, clk_core period $::core_period ps (from $handoff_sdc)"
 
 # Link the top with two blocks
 if {[catch {

@@ -92,9 +92,10 @@ def main():
                  'sdc/tuba_tlc_shift_SS.sdc', 'sdc/tuba_tlc_shift_FF.sdc'):
         old_text = read(os.path.join(arguments.old, name))
         new_text = read(os.path.join(arguments.new, name))
+        # Compare the commands of constraints, whose comments may change
         if name.endswith('.sdc'):
-            old_text = '\n'.join(line for line in old_text.splitlines() if not line.startswith('# on '))
-            new_text = '\n'.join(line for line in new_text.splitlines() if not line.startswith('# on '))
+            old_text = '\n'.join(line for line in old_text.splitlines() if line.strip() and not line.startswith('#'))
+            new_text = '\n'.join(line for line in new_text.splitlines() if line.strip() and not line.startswith('#'))
         if name.endswith('.lib') and len(tokens(old_text)) != len(tokens(new_text)):
             arcs, largest, where = liberty_arcs(old_text, new_text, name)
             print(f'{name:34} same {arcs} arcs, other tables; first table values moved by {largest:.3f} at most ({where})')

@@ -5,7 +5,8 @@ set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set netlist $views/$top.v
-set constraints $views/sdc/${top}_${mode}_$corner.sdc
+set grade [expr {[info exists ::env(VIEWS_GRADE)] ? $::env(VIEWS_GRADE) : $top}]
+set constraints $views/sdc/${grade}_${mode}_$corner.sdc
 
 # Find the files
 foreach file [list $netlist $constraints] {

@@ -2,8 +2,9 @@
 
 # Clocks
 # The top has no tree, so each clock reaches the blocks' pins through its
-# port's driving cell alone.
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# port's driving cell alone. The views check sets core_period from the
+# hand-off constraints of the grade that it times.
+create_clock -name clk_core -period $::core_period [get_ports clk_core]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [get_clocks {clk_core pclk}]
 
@@ -11,7 +12,7 @@ set_propagated_clock [get_clocks {clk_core pclk}]
 # Its registers are clocked at the blocks' own mean register arrival, as a
 # balanced top tree would clock them. The views check sets core_latency and
 # bank_latency from the hand-off constraints of the corner that it times.
-create_clock -name core_outside -period 1000
+create_clock -name core_outside -period $::core_period
 create_clock -name bank_outside -period 10000
 set_clock_latency $::core_latency [get_clocks core_outside]
 set_clock_latency $::bank_latency [get_clocks bank_outside]
@@ -32,17 +33,23 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Port budgets
+# The DFEs beside the blocks run on clk_core, so each budget is the
+# specification's share of its period, rounded up to 0.01 ps.
+set tx_budget [expr {ceil($::core_period * 45.0) / 100.0}]
+set rx_budget [expr {ceil($::core_period * 65.0) / 100.0}]
+
 # TX carriers
 set tx_ports [get_ports {group*_tx_*}]
-set_input_delay -clock core_outside -max 450 $tx_ports
+set_input_delay -clock core_outside -max $tx_budget $tx_ports
 set_input_delay -clock core_outside -min 0 $tx_ports
 
 # RX in and cleaned RX out
 set rx_ports [get_ports {group*_rx_*}]
-set_input_delay -clock core_outside -max 650 $rx_ports
+set_input_delay -clock core_outside -max $rx_budget $rx_ports
 set_input_delay -clock core_outside -min 0 $rx_ports
 set clean_ports [get_ports {group*_clean_*}]
-set_output_delay -clock core_outside -max 650 $clean_ports
+set_output_delay -clock core_outside -max $rx_budget $clean_ports
 set_output_delay -clock core_outside -min 0 $clean_ports
 
 # APB4 and alarms
