@@ -12,11 +12,13 @@ BUILD := build/flow
 LOGS := $(BUILD)/logs
 NETLIST := $(BUILD)/synth/$(TOP).v
 # Clock period of the layout
-# The constraints take the clk_core period from CLK_CORE_PERIOD_PS, and each
+# One layout serves the specification's 1.0 GHz and the 1.1 GHz grade, so
+# synthesis and the layout flow close it at the grade's 909 ps. The
+# constraints take the clk_core period from CLK_CORE_PERIOD_PS, and each
 # sign-off configuration sets its own for its modes. A stamp, written as
 # make reads this file, holds the value, so that a new period redoes
 # synthesis and every stage after it.
-LAYOUT_PERIOD_PS := 1000
+LAYOUT_PERIOD_PS := 909
 export CLK_CORE_PERIOD_PS := $(LAYOUT_PERIOD_PS)
 PERIOD_STAMP := $(BUILD)/period.txt
 $(shell mkdir -p $(BUILD) && echo "clk_core $(LAYOUT_PERIOD_PS) ps" > $(PERIOD_STAMP).new && \
