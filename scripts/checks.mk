@@ -4,7 +4,7 @@ CHECKS := build/ci
 CHECK_LOGS := $(CHECKS)/logs
 QUIET_LOG := grep -v '^read \|^\[INFO\|^generated-by\|^wrote '
 
-.PHONY: ci grade-design grade-design-fails signoff-ci flow-check flow-check-fails equivalence equivalence-fails early-ci \
+.PHONY: ci grade-design grade-design-fails signoff-ci signoff-ci-1100mhz early-ci-1100mhz flow-check flow-check-fails equivalence equivalence-fails early-ci \
 	slvt-share slvt-share-fails port-slack port-slack-fails
 
 # The layout files are named here by recipes only, because the Makefile sets
@@ -12,7 +12,8 @@ QUIET_LOG := grep -v '^read \|^\[INFO\|^generated-by\|^wrote '
 layout = $(MAKE) --no-print-directory $(BUILD)/$(1) && mkdir -p $(CHECK_LOGS)
 
 # Continuous integration
-CI_STEPS := grade-design grade-design-fails signoff-ci bench-test-mode-fails flow-check flow-check-fails equivalence equivalence-fails early-ci \
+CI_STEPS := grade-design grade-design-fails signoff-ci signoff-ci-1100mhz bench-test-mode-fails flow-check flow-check-fails \
+	equivalence equivalence-fails early-ci early-ci-1100mhz \
 	check-floorplan check-floorplan-fails slvt-share slvt-share-fails port-slack port-slack-fails
 
 ci:
@@ -48,8 +49,12 @@ grade-design-fails:
 	@echo "the grade design check failed on a base that differs from the grade file, as it must"
 
 # Sign-off of the RTL, the testbench and its mutants
+# Each grade runs the bench at its own period.
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/signoff
+
+signoff-ci-1100mhz:
+	signoff run signoff/$(TOP)_1100mhz.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/signoff_1100mhz
 
 # Flow check after global placement
 # The database is checked under the constraints of each mode.
@@ -118,6 +123,10 @@ equivalence-fails:
 early-ci:
 	@$(call layout,7_detail_place.odb)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/7_detail_place.def --out $(CHECKS)/early
+
+early-ci-1100mhz:
+	@$(call layout,7_detail_place.odb)
+	signoff run signoff/$(TOP)_1100mhz.toml --early $(BUILD)/7_detail_place.def --out $(CHECKS)/early_1100mhz
 
 # SLVT share of the placed cells
 SHARE_DEF ?= $(BUILD)/7_detail_place.def
