@@ -239,7 +239,7 @@ rebuild that answers them.
      - A mutant that writes a partial estimate two cycles before the full
        one survives the ``--seed 2`` draw.
      - low
-     - Still open and listed. Only a beat of the same antenna 11 or 12
+     - Still open and listed. Only a beat of the same antenna 12 or 13
        cycles after its accepted beat reads the partial, and the 16-cycle
        rule always drops that beat, so the mutant changes ``clean_tdata``
        only while ``clean_tvalid`` is low, where the interface defines no

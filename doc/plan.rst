@@ -347,12 +347,14 @@ beat is at the port.
    * - 5 to 10
      - multiplier pipeline (two stages) and accumulation over the four groups
    * - 11
-     - sum over the lanes
+     - sum over the lanes, low and high halves apart
    * - 12
-     - rounding and saturation
+     - carry of the low halves into the high sum
    * - 13
+     - rounding and saturation
+   * - 14
      - estimate carried to the antenna's register in the RX path
-   * - 14 to 16
+   * - 15 to 16
      - margin
    * - 2 to 15
      - generator: history read in cycle 2 (cycle 3 after a retry), word
@@ -361,9 +363,11 @@ beat is at the port.
 
 The port-to-port latency is 2 cycles against a limit of 4. The next beat of
 the antenna can arrive at cycle 16 and is cleaned in cycle 17, so the loop
-uses at most 16 cycles. The estimate is in place by the end of cycle 13, so
-three cycles of the loop are spare. A later pipeline stage must take one of
-them and is recorded here.
+uses at most 16 cycles. The estimate is in place by the end of cycle 14, so
+two cycles of the loop are spare. The sum over the lanes takes two cycles,
+because a single 33-bit add of the three lane sums does not close at the
+1.1 GHz grade. A later pipeline stage must take one of the spare cycles and
+is recorded here.
 
 Tap groups and window advance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -918,7 +922,7 @@ Budgets
    * - latency
      - 2 cycles of the 4 allowed
    * - adaptation loop
-     - 13 cycles of the 16 allowed
+     - 14 cycles of the 16 allowed
    * - static IR drop
      - 3% of the supply on each rail, with 1.5 mW for each SRAM
 

@@ -54,6 +54,8 @@ module tlc_sequencer #(
 
     localparam HALF = FIR_LENGTH / 2;
     localparam TOTAL_WIDTH = 33;
+    localparam LOW_WIDTH = 16;
+    localparam HIGH_WIDTH = TOTAL_WIDTH - LOW_WIDTH;
 
 
     wire        shadow_clock;
@@ -103,12 +105,23 @@ module tlc_sequencer #(
     reg  [3:0]  drain_valid;
     reg  [1:0]  drain_antenna [0:3];
 
+    reg         [LOW_WIDTH+1:0]  lane_low_i;
+    reg         [LOW_WIDTH+1:0]  lane_low_q;
+    reg  signed [HIGH_WIDTH-1:0] lane_high_i;
+    reg  signed [HIGH_WIDTH-1:0] lane_high_q;
+    reg                          partial_valid;
+    reg  [1:0]                   partial_antenna;
+    reg         [LOW_WIDTH+1:0]  partial_low_i;
+    reg         [LOW_WIDTH+1:0]  partial_low_q;
+    reg  signed [HIGH_WIDTH-1:0] partial_high_i;
+    reg  signed [HIGH_WIDTH-1:0] partial_high_q;
+    wire signed [HIGH_WIDTH-1:0] carried_high_i;
+    wire signed [HIGH_WIDTH-1:0] carried_high_q;
+
     reg                          total_valid;
     reg  [1:0]                   total_antenna;
     reg  signed [TOTAL_WIDTH-1:0] total_i;
     reg  signed [TOTAL_WIDTH-1:0] total_q;
-    reg  signed [TOTAL_WIDTH-1:0] lane_total_i;
-    reg  signed [TOTAL_WIDTH-1:0] lane_total_q;
 
     wire signed [TOTAL_WIDTH:0]  biased_i;
     wire signed [TOTAL_WIDTH:0]  biased_q;
@@ -369,27 +382,53 @@ module tlc_sequencer #(
         drain_antenna[3] <= drain_antenna[2];
     end
 
-    // Sum the lanes
+    // Sum the lanes in two halves
+    // The carry out of the low halves joins the high sum one cycle later, so
+    // that neither cycle holds a full-width carry chain. Two carry bits hold
+    // the low sum of up to four lanes.
     always @(*) begin : lane_adder
         integer lane;
-        lane_total_i = {TOTAL_WIDTH{1'b0}};
-        lane_total_q = {TOTAL_WIDTH{1'b0}};
+        lane_low_i = {(LOW_WIDTH+2){1'b0}};
+        lane_low_q = {(LOW_WIDTH+2){1'b0}};
+        lane_high_i = {HIGH_WIDTH{1'b0}};
+        lane_high_q = {HIGH_WIDTH{1'b0}};
         for (lane = 0; lane < HALF; lane = lane + 1) begin
-            lane_total_i = lane_total_i + {{(TOTAL_WIDTH-31){mac_sum_i[31*lane+30]}}, mac_sum_i[31*lane +: 31]};
-            lane_total_q = lane_total_q + {{(TOTAL_WIDTH-31){mac_sum_q[31*lane+30]}}, mac_sum_q[31*lane +: 31]};
+            lane_low_i = lane_low_i + {2'b00, mac_sum_i[31*lane +: LOW_WIDTH]};
+            lane_low_q = lane_low_q + {2'b00, mac_sum_q[31*lane +: LOW_WIDTH]};
+            lane_high_i = lane_high_i + {{(HIGH_WIDTH+LOW_WIDTH-31){mac_sum_i[31*lane+30]}}, mac_sum_i[31*lane+LOW_WIDTH +: 31-LOW_WIDTH]};
+            lane_high_q = lane_high_q + {{(HIGH_WIDTH+LOW_WIDTH-31){mac_sum_q[31*lane+30]}}, mac_sum_q[31*lane+LOW_WIDTH +: 31-LOW_WIDTH]};
         end
     end
 
     always @(posedge clk) begin
         if (reset) begin
+            partial_valid <= 1'b0;
+        end else begin
+            partial_valid <= drain_valid[3];
+        end
+        partial_antenna <= drain_antenna[3];
+        if (drain_valid[3]) begin
+            partial_low_i <= lane_low_i;
+            partial_low_q <= lane_low_q;
+            partial_high_i <= lane_high_i;
+            partial_high_q <= lane_high_q;
+        end
+    end
+
+    // Carry the low halves into the high sum
+    assign carried_high_i = partial_high_i + {{(HIGH_WIDTH-2){1'b0}}, partial_low_i[LOW_WIDTH +: 2]};
+    assign carried_high_q = partial_high_q + {{(HIGH_WIDTH-2){1'b0}}, partial_low_q[LOW_WIDTH +: 2]};
+
+    always @(posedge clk) begin
+        if (reset) begin
             total_valid <= 1'b0;
         end else begin
-            total_valid <= drain_valid[3];
+            total_valid <= partial_valid;
         end
-        total_antenna <= drain_antenna[3];
-        if (drain_valid[3]) begin
-            total_i <= lane_total_i;
-            total_q <= lane_total_q;
+        total_antenna <= partial_antenna;
+        if (partial_valid) begin
+            total_i <= {carried_high_i, partial_low_i[LOW_WIDTH-1:0]};
+            total_q <= {carried_high_q, partial_low_q[LOW_WIDTH-1:0]};
         end
     end
 
