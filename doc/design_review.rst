@@ -488,3 +488,142 @@ report or sign-off.
      - low
      - Wording fixed; the RTL opens it for the entering read too.
      - ``workload``, ``realrate``
+
+Release 1.3 speed grade
+-----------------------
+
+The plan of release 1.3 (one layout signed off at 1.0 GHz and at a 1.1 GHz
+grade with clk_core at 909 ps) was reviewed twice. Rows G1 to G5 come from
+the review of the plan before any change. Rows S1 to S9 come from a review
+of the changed specification (the two-cycle sum over the lanes) by a
+reviewer who saw only the requirements and the specification, and worked
+the steady four-antenna rotation, the shared sum stages of successive
+beats, gaps of four and five cycles, the loop count, the order of carry and
+rounding, the generator's staged sample, first and second beats, dropped
+beats and re-anchors, unanchored beats, frozen taps, configuration apply,
+a core reset in the middle of a slot, bank resets, status and the residual
+power, the port register window, the crossing bounds and the reset pulse at
+909 ps. It found those sound apart from the rows below. It had no timing
+data, and did not read the RTL or the interface notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With one design file for both configurations, sign-off would run the
+       bench and the power workload of the grade at 1.0 ns, and the power
+       check, which wants the workload within 1% of the constraints'
+       period, would fail.
+     - high
+     - The grade's configuration names ``design_1100mhz.json``, written
+       from ``design.json`` by ``scripts/grade_design.py`` with clk_core at
+       0.909 ns; CI checks that the two agree elsewhere.
+     - the grade's sign-off ``bench``, ``power``, goals
+   * - G2
+     - The clock tree, first in the plan's list, gives nothing to the paths
+       that fail at 909 ps, whose launch and capture registers share a gate.
+     - medium
+     - Release 1.2's layout was timed at 909 ps first and the failing
+       endpoints grouped by unit, with a budget for each group before any
+       change: synthesis at 909 ps, the lane-sum stage, flavour on the
+       rest, the tree for hold.
+     - run 016; the grade's sign-off ``slack``
+   * - G3
+     - The plan counted headroom in the port-to-port latency that the
+       locked bench does not allow: it expects every cleaned beat two
+       cycles after its receive beat.
+     - medium
+     - The latency stays at 2 cycles; the receive path closes by synthesis
+       and flavour.
+     - sign-off ``bench`` at both periods
+   * - G4
+     - Release 1.2's mean clock arrival at FF had only 0.2 ps left of its
+       bound against release 1.1, and balancing gated branches by delaying
+       the free tree would lift it.
+     - medium
+     - Gated branches are brought earlier instead, and the bound is now
+       release 1.2's 233.5 and 147.1 ps, which the top already takes
+       (specification, Clocking and power).
+     - ``clock_mean`` lines of the stage reports; sign-off ``clocks``
+   * - G5
+     - A TX input delay of 409 ps is below the grade's 45% of 909 ps,
+       409.05 ps.
+     - low
+     - Every clk_core port delay is derived from the period (409.05 and
+       590.85 ps at 909 ps).
+     - the grade's sign-off ``sdc``
+   * - S1
+     - With only one accepted beat in four cycles stated, a beat of the
+       same antenna 13 cycles after its accepted beat would read the
+       estimate before that beat's update, which now lands at the end of
+       cycle 14.
+     - medium
+     - None in the RTL: the interface's spacing rule drops a beat that
+       comes less than 16 cycles after its antenna's accepted beat. The
+       Slot schedule now says so.
+     - ``wrap`` (receive beats of one antenna in every cycle, most of them
+       dropped); ``pairing``
+   * - S2
+     - The low halves of three lane sums can carry 0, 1 or 2 into the high
+       sum; a one-bit carry would be wrong by 2^17.
+     - medium
+     - None in the RTL, which carries two bits; the Slot schedule now says
+       so. Two bits also hold the carry of four lanes.
+     - ``workload``, ``realrate``, ``saturate`` (bit-exact estimates)
+   * - S3
+     - The Budgets table gave the 1.0 GHz port budgets only.
+     - medium
+     - The table has a column for each grade, with the port delays as the
+       specification's shares of the period, and Releases has release 1.3.
+     - the grade's sign-off ``sdc``, ``slack``; port-slack tables of both
+       grades
+   * - S4
+     - Nothing showed that the LMS write-back ports and the receive path's
+       cycle-1 logic, which can take no stage, close at 909 ps.
+     - medium
+     - Run 016 timed them on release 1.2's layout at 909 ps (write ports
+       -0.6 ps, receive path -37.5 ps) and budgets synthesis and flavour
+       for them; the grade's layout is judged on them.
+     - run 016; the grade's port-slack table and sign-off ``slack``
+   * - S5
+     - The plan did not say at which clock power and static IR drop are
+       taken.
+     - medium
+     - Each configuration runs the workload at its own period, so power
+       and drop are reported for each grade, with 1.5 mW for each SRAM.
+     - sign-off ``power`` and ``ir`` in both configurations
+   * - S6
+     - The plan did not say where the new sum registers sit or how they
+       are clocked; behind a lane gate they could hold a stale sum.
+     - low
+     - None in the RTL: the registers, the valid bit and the antenna tag
+       sit in the sequencer on the free-running clk_core, as the total
+       before them does, and load on the valid bit. The Slot schedule now
+       says so.
+     - ``workload``, ``realrate`` (bit-exact estimates)
+   * - S7
+     - The nominal crossing latencies count clk_core cycles at a 10:1
+       ratio to pclk, which is 11:1 at 909 ps.
+     - low
+     - Nominal latencies says that the counts are for 1.0 GHz, that the
+       part counted in pclk edges grows by a tenth at the grade (scaled,
+       not simulated), and that a top waits for the ready bit.
+     - ``core_reset``, ``handshake_reset`` at both periods
+   * - S8
+     - The plan did not say whether the grade supports ``FIR_LENGTH`` 8.
+     - low
+     - Budgets says that only length 6 is built and timed at either grade.
+     - none; another length needs its own sign-off
+   * - S9
+     - The new text gave no report for the change, and some layout
+       figures of the specification are release 1.2's.
+     - low
+     - The Slot schedule cites run 016; the placement table and figures
+       are drawn again from the release 1.3 layout.
+     - ``make placement-table``

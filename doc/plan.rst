@@ -349,7 +349,8 @@ beat is at the port.
    * - 11
      - sum over the lanes, low and high halves apart
    * - 12
-     - carry of the low halves into the high sum
+     - carry of the low halves (two bits, enough for up to four lanes) into
+       the high sum
    * - 13
      - rounding and saturation
    * - 14
@@ -364,10 +365,14 @@ beat is at the port.
 The port-to-port latency is 2 cycles against a limit of 4. The next beat of
 the antenna can arrive at cycle 16 and is cleaned in cycle 17, so the loop
 uses at most 16 cycles. The estimate is in place by the end of cycle 14, so
-two cycles of the loop are spare. The sum over the lanes takes two cycles,
-because a single 33-bit add of the three lane sums does not close at the
-1.1 GHz grade. A later pipeline stage must take one of the spare cycles and
-is recorded here.
+two cycles of the loop are spare. A beat of the same antenna less than 16
+cycles after its accepted beat breaks the interface's spacing rule and is
+dropped, so no beat reads an estimate before its cycle 17. The sum over the
+lanes takes two cycles because the single 33-bit add of the three lane sums
+missed the 1.1 GHz grade by 44.1 ps on release 1.2's layout (run 016, the
+worst path of the block there). Its stage registers, valid bit and antenna
+tag sit in the sequencer on the free-running clk_core, as the total does. A later
+pipeline stage must take one of the spare cycles and is recorded here.
 
 Tap groups and window advance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,9 +475,13 @@ acknowledged), and the core copies it at the third clk_core edge after that.
 A receive beat captured at that edge or later applies it. After the core end
 of the handshake leaves reset, the first set arrives 21 to 30 clk_core cycles
 later, which is the 23rd to 33rd clk_core edge after ``rst_core_n`` rises,
-depending on the phase of the two clocks. Real clocks can move each crossing
-by one cycle of the receiving clock, which is why the apply point is
-reported.
+depending on the phase of the two clocks. These counts are for clk_core at
+1.0 GHz, where a pclk period is ten clk_core cycles. At the 1.1 GHz grade a
+pclk period is 11 clk_core cycles, so the part of each window that counts
+pclk edges grows by a tenth; the figures at 909 ps were scaled, not
+simulated. Real clocks can move each crossing by one cycle of the receiving
+clock, which is why the apply point is reported, and a top should wait for
+the ready bit rather than count cycles.
 
 Resets
 ------
@@ -892,39 +901,68 @@ output pins, so only wires and vias change and every cell stays where it is.
 Budgets
 -------
 
+One layout serves both speed grades, so it is closed against the tighter
+column. The port delays are the specification's shares of the clk_core
+period (45% for TX in, 65% for RX in and cleaned RX out), so they scale with
+it; the APB budgets, scan shift, uncertainties and derates do not.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Budget
-   * - RX in, cleaned RX out
-     - 1000 - 650 - 30 = 320 ps from pin to register or register to pin
-   * - TX in
-     - 1000 - 450 - 30 = 520 ps from pin to register
+     - 1.0 GHz (1000 ps)
+     - 1.1 GHz grade (909 ps)
+   * - RX in, cleaned RX out, pin to register or register to pin
+     - 1000 - 650 - 30 = 320 ps
+     - 909 - 590.85 - 30 = 288.15 ps
+   * - TX in, pin to register
+     - 1000 - 450 - 30 = 520 ps
+     - 909 - 409.05 - 30 = 469.95 ps
    * - APB and alarm
      - 10,000 - 4,000 - 30 = 5,970 ps
+     - the same
    * - crossings
-     - 1,000 ps between the clocks, no hold check
+     - one clk_core period between the clocks, no hold check
+     - one clk_core period, 909 ps
    * - registers on port paths
      - within 30 ps of the mean clock arrival, the tighter of the sign-off
        rule's two figures for ASAP7 (5% of the period or 30 ps)
+     - the same 30 ps (5% of 909 ps is 45 ps)
    * - clock-pin slew at the typical corner
      - 60 ps
+     - the same
    * - hold margin after routing
      - 15 ps at FF on extracted wires, given by the ECO stage, above the
        8 ps hold uncertainty
+     - the same
    * - hold into the SRAMs
      - the macro's own 50 ps hold time, at every corner, with no margin
        added; the macro has a typical view only, so its figures are
        estimates
+     - the same
    * - SLVT cells
      - at most 25% of cells
+     - the same
    * - latency
      - 2 cycles of the 4 allowed
+     - 2 cycles, 1.82 ns
    * - adaptation loop
      - 14 cycles of the 16 allowed
+     - the same cycles
+   * - throughput
+     - one RX beat every 4 cycles, 250 Msps
+     - one RX beat every 4 cycles, 275 Msps
    * - static IR drop
      - 3% of the supply on each rail, with 1.5 mW for each SRAM
+     - the same, on the workload at 909 ps
+   * - power on the workload at TT
+     - at most 28.0 mW
+     - at most 28.0 mW at 909 ps
+
+The register file is built with ``FIR_LENGTH`` 6 only, and only that length
+is laid out and timed at either grade. Another length needs its own
+synthesis, layout and sign-off at 909 ps, and a length of 8 gives the lane
+sum four operands, whose low-half carry still fits the two carry bits.
 
 Clocking and power
 ------------------
@@ -962,8 +1000,10 @@ buffer are placed at the pin, inside the channel's fence.
    * - clock-pin slew at TT
      - 60 ps, from the BUFx4
    * - clock latency of the block
-     - within 10 ps of release 1.1's at SS and FF (230.3 and 137.3 ps),
-       so that the top's balance holds
+     - within 10 ps of release 1.2's at SS and FF (233.5 and 147.1 ps in
+       its sign-off run), which the top already takes, so that the top's
+       balance holds; release 1.2 itself was held to release 1.1's (230.3
+       and 137.3 ps)
 
 The gates serve the power goal of release 1.2, at most 28.0 mW on the
 workload at TT as sign-off reports it, against 38.69 mW for release 1.1. The
@@ -995,6 +1035,14 @@ frozen core of 151 units of 1.08 x 0.81 um whenever the two differ, so every
 release has the same die and pins. A later change to the RTL needs a reason
 from a report, a review or a failing test.
 
+The RTL of release 1.3 is frozen at commit ``5fe6fad``, which adds the
+two-cycle sum over the lanes (see Slot schedule) to release 1.2's RTL. With
+it, synthesis at 909 ps and the placement stage gave +7.5 ps of setup at SS
+with ideal clocks and the clock-tree stage +26.9 ps on placement estimates,
+well within 5% of the period. The other stages that the budget of run 016
+allowed (one in the basis products, a third multiplier stage in the MAC
+lanes) were not needed and were not added.
+
 Releases
 --------
 
@@ -1009,4 +1057,12 @@ Release 1.2 has release 1.1's function, with the patch folded into the RTL,
 the reference model and the vector generator, and is a new layout of it in
 the same outline and with the same pins. It recovers power with the clock
 gates of Clock gating and test, and carries spare cells for metal-only
-changes (see Floorplan). ``make gds`` builds it.
+changes (see Floorplan). It is rebuilt from its release commit.
+
+Release 1.3 has release 1.2's function and pins in a new layout of the same
+outline, closed at a clk_core period of 909 ps, and is signed off twice: at
+the specification's 1.0 GHz and at the 1.1 GHz speed grade, whose port
+delays, power goal and throughput of 275 Msps are the grade's limits. The sum
+over the lanes takes a second cycle, the estimate is in place one cycle later
+(Slot schedule), and the port-to-port latency stays at 2 cycles. ``make gds``
+builds it.
