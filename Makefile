@@ -35,7 +35,7 @@ export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export NETLIST
 
-.PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-release signoff-run signoff-timing picture failing-groups \
+.PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-release signoff-run signoff-timing picture failing-groups timing-groups \
 	check-floorplan check-floorplan-fails early FORCE
 .DELETE_ON_ERROR:
 
@@ -232,6 +232,14 @@ failing-groups:
 		CLK_CORE_PERIOD_PS=$(GROUPS_PERIOD_PS) GROUP_DB=$(BUILD)/final.odb GROUP_SPEF=$(GROUPS_RUN)/parasitics/SS.spef \
 		GROUP_WORST=$(GROUPS_DIR)/worst.txt $(PINNED) $(ROUTER) scripts/group_paths.tcl > $(GROUPS_DIR)/paths.log 2>&1; \
 		status=$$?; $(QUIET_LOG) $(GROUPS_DIR)/paths.log | grep -v STA-1212; exit $$status; fi
+
+# Setup at SS and hold at FF by group
+# Every endpoint of a sign-off run's functional mode is grouped by unit,
+# failing or not, for the before-and-after tables of the run records.
+timing-groups:
+	@mkdir -p $(GROUPS_DIR)
+	@python3 scripts/failing_groups.py $(GROUPS_RUN)/timing/func/SS/sta.tsv | tee $(GROUPS_DIR)/setup_SS.txt; exit $${PIPESTATUS[0]}
+	@python3 scripts/failing_groups.py --check hold $(GROUPS_RUN)/timing/func/FF/sta.tsv | tee $(GROUPS_DIR)/hold_FF.txt; exit $${PIPESTATUS[0]}
 
 # Sign-off of the routed layout
 # The project's own scripts run on the routed layout after the sign-off

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Failing setup endpoints by group
+# Failing endpoints by group
 import argparse
 import re
 import sys
@@ -12,7 +12,7 @@ GROUPS = [
     ("crossings", "Crossings, pclk and clk_core", r"^u_cdc_(config|status)\.(receive_word|request|acknowledge)", r"^u_cdc_"),
     ("sram", "SRAM paths", r"u_history_\d+\.u_ram/", r".*"),
     ("sram", "SRAM paths", r".*", r"u_history_\d+\.u_ram/"),
-    ("lane_sum", "Lane sum, MAC lanes to the sequencer's total", r"^u_sequencer\.total_", r"^lane_slice\["),
+    ("lane_sum", "Lane sum, MAC lanes to the sequencer's sums", r"^u_sequencer\.(total|partial)_", r"^lane_slice\["),
     ("mac", "MAC lanes: products and accumulation", r"^lane_slice\[\d+\]\.u_mac_lane\.", r".*"),
     ("lms", "LMS write-back and register-file write ports", r"^u_regfile\.", r".*"),
     ("lms", "LMS write-back and register-file write ports", r"^lane_slice\[\d+\]\.u_lms_lane\.", r".*"),
@@ -39,7 +39,9 @@ def main():
     parser.add_argument("sta_tsv")
     parser.add_argument("--margin", type=float, default=20.0)
     parser.add_argument("--worst")
+    parser.add_argument("--check", choices=("setup", "hold"), default="setup")
     args = parser.parse_args()
+    kind = ["slack", "max", "setup"] if args.check == "setup" else ["slack", "min", "hold"]
     rows = 0
     table = {}
     try:
@@ -50,7 +52,7 @@ def main():
     with handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[:3] != ["slack", "max", "setup"]:
+            if fields[:3] != kind:
                 continue
             if len(fields) != 7:
                 print("FAIL  failing groups: line %d of %s has %d fields" % (number, args.sta_tsv, len(fields)))
@@ -74,10 +76,10 @@ def main():
             if entry["worst"] is None or slack < entry["worst"][0]:
                 entry["worst"] = (slack, endpoint, startpoint)
     if rows == 0:
-        print("FAIL  failing groups: no setup rows in %s" % args.sta_tsv)
+        print("FAIL  failing groups: no %s rows in %s" % (args.check, args.sta_tsv))
         return 1
     order = sorted(table.items(), key=lambda item: item[1]["worst"][0])
-    print("setup endpoints of %s: %d" % (args.sta_tsv, rows))
+    print("%s endpoints of %s: %d" % (args.check, args.sta_tsv, rows))
     print("%-46s %9s %6s %9s %10s %8s" % ("group", "endpoints", "fail", "worst ps", "TNS ps", "0-%g ps" % args.margin))
     for key, entry in order:
         print("%-46s %9d %6d %9.1f %10.1f %8d" % (entry["title"], entry["all"], entry["fail"], entry["worst"][0],
