@@ -16,10 +16,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import tlc_model as model  # noqa: E402
 
 # Clocks in ns, as the testbench drives them
+# A speed grade sets its own clk_core period with --core-period.
 CORE_PERIOD = 1.0
 PCLK_PERIOD = 10.0
 PCLK_PHASE = 5.25
-DRIVE_DELAY = 0.5
 
 # Crossing latencies, nominal until calibrated against the RTL
 APB_ACCESS_EDGES = 2    # pclk edges from the setup edge to the completing edge
@@ -43,12 +43,16 @@ TEST_MODE = ResetTiming(core_sync=0, resend=0, pready=1, held=-1)
 TAKE_MARGIN = 2
 READY_MARGIN = 3
 PRE_RESET_GAP = 4
-QUIET_CYCLES = 150
-ALARM_SETTLE_CYCLES = 100
+
+# Spacings in ns
+# Scenarios turn them into clk_core cycles with cycles(), so that they keep
+# their time, and with it their pclk edges, at every period.
+QUIET_NS = 150
+ALARM_SETTLE_NS = 100
 NEAR_SEND_NS = PCLK_PERIOD + 2.0
-APB_SPACING = 40
-CONFIG_SPACING = 60
-POWER_UP_CYCLES = 24
+APB_SPACING_NS = 40
+CONFIG_SPACING_NS = 60
+POWER_UP_NS = 24
 
 # Event kinds
 TX = 0x01
@@ -79,8 +83,9 @@ def core_edge_time(edge):
     return (edge + 0.5) * CORE_PERIOD
 
 
+# The testbench drives its inputs on the falling edge of clk_core.
 def drive_time(cycle):
-    return core_edge_time(cycle) + DRIVE_DELAY
+    return core_edge_time(cycle) + CORE_PERIOD / 2
 
 
 def pclk_edge_time(edge):
@@ -109,6 +114,10 @@ def write_take_edge(cycle):
 
 def resend_take_edge(release_cycle, timing=FUNCTIONAL):
     return take_edge(pclk_edge_after(drive_time(release_cycle)) + timing.resend)
+
+
+def cycles(nanoseconds):
+    return math.ceil(nanoseconds / CORE_PERIOD - 1e-9)
 
 
 def word16(value):
@@ -236,8 +245,8 @@ class Run:
         self.receive_cache = None
         self.simulation = None
         self.checks = []
-        self.core_reset(0, POWER_UP_CYCLES, clear=False)
-        self.bank_reset(0, POWER_UP_CYCLES)
+        self.core_reset(0, cycles(POWER_UP_NS), clear=False)
+        self.bank_reset(0, cycles(POWER_UP_NS))
 
     # Beats
     def transmit(self, cycle, antenna, x1=None, x2=None, extra=False):
@@ -285,11 +294,11 @@ class Run:
     def write(self, cycle, address, data, strobes=0xF):
         self.operations.append(Operation(cycle, True, address, data, strobes, FULL_MASK,
                                          next(self.sequence)))
-        return cycle + APB_SPACING
+        return cycle + cycles(APB_SPACING_NS)
 
     def read(self, cycle, address, mask=FULL_MASK):
         self.operations.append(Operation(cycle, False, address, 0, 0, mask, next(self.sequence)))
-        return cycle + APB_SPACING
+        return cycle + cycles(APB_SPACING_NS)
 
     def place_write(self, cycle, address, data, strobes=0xF):
         while not self.take_clear(write_take_edge(cycle), TAKE_MARGIN):
@@ -300,7 +309,7 @@ class Run:
     def configure(self, cycle, values):
         for antenna, value in enumerate(values):
             if value is not None:
-                cycle = self.place_write(cycle, model.ANT_CFG + 4 * antenna, value) + CONFIG_SPACING
+                cycle = self.place_write(cycle, model.ANT_CFG + 4 * antenna, value) + cycles(CONFIG_SPACING_NS)
         return cycle
 
     def read_all(self, cycle, addresses):
@@ -588,7 +597,7 @@ class Simulation:
                 continue
             since = self.condition_since[antenna]
             raised = self.cause_since[antenna] is not None and self.cause_since[antenna] >= since
-            if not condition and raised and moment - since < QUIET_CYCLES:
+            if not condition and raised and moment - since < QUIET_NS:
                 raise VectorError(f'alarm cause {antenna} rests on a residual above the threshold for '
                                   f'only {moment - since:.0f} ns')
             self.condition[antenna] = condition
@@ -629,14 +638,14 @@ class Simulation:
         if self.timeline:
             print(f'    core reset at cycle {reset.cycle} for {reset.length}, beats ignored to cycle '
                   f'{reset.release_cycle - 1}')
-        if moment - self.last_event < QUIET_CYCLES and reset.cycle > 0:
-            raise VectorError(f'an event is less than {QUIET_CYCLES} cycles before the core reset at '
+        if moment - self.last_event < QUIET_NS and reset.cycle > 0:
+            raise VectorError(f'an event is less than {QUIET_NS} ns before the core reset at '
                               f'{reset.cycle}')
         self.deliver()
         self.update_status(moment)
         self.core.assert_reset()
         self.guard = False
-        self.settled_before_reset = moment - self.last_activity >= QUIET_CYCLES
+        self.settled_before_reset = moment - self.last_activity >= QUIET_NS
         self.last_activity = moment
 
     def on_core_release(self, moment, reset):
@@ -648,8 +657,8 @@ class Simulation:
         if self.timeline:
             print(f'    bank reset at cycle {reset.cycle} for {reset.length}, pready from pclk edge '
                   f'{reset.pready_edge}')
-        if moment - self.last_event < QUIET_CYCLES and reset.cycle > 0:
-            raise VectorError(f'an event is less than {QUIET_CYCLES} cycles before the bank reset at '
+        if moment - self.last_event < QUIET_NS and reset.cycle > 0:
+            raise VectorError(f'an event is less than {QUIET_NS} ns before the bank reset at '
                               f'{reset.cycle}')
         self.bank.reset()
         self.bank_in_reset = True
@@ -699,16 +708,16 @@ class Simulation:
         # Inside a core reset no status set arrives, so the bank still shows the settled status.
         if not operation.write and address in STATUS_REGISTERS:
             if self.core.in_reset:
-                if not self.settled_before_reset or start - self.bank_release < QUIET_CYCLES:
+                if not self.settled_before_reset or start - self.bank_release < QUIET_NS:
                     raise VectorError(f'status read at cycle {operation.cycle} falls in a core reset '
                                       'that follows core activity')
-            elif start - self.last_activity < QUIET_CYCLES or start - self.bank_release < QUIET_CYCLES:
-                raise VectorError(f'status read at cycle {operation.cycle} is less than {QUIET_CYCLES} '
-                                  'cycles after core activity')
+            elif start - self.last_activity < QUIET_NS or start - self.bank_release < QUIET_NS:
+                raise VectorError(f'status read at cycle {operation.cycle} is less than {QUIET_NS} '
+                                  'ns after core activity')
         if address == model.ALARM and not operation.write:
-            if start - self.last_alarm_write < ALARM_SETTLE_CYCLES:
+            if start - self.last_alarm_write < ALARM_SETTLE_NS:
                 raise VectorError(f'ALARM read at cycle {operation.cycle} follows a write too closely')
-        if operation.write and address == model.FLAGS and start - self.last_event < QUIET_CYCLES:
+        if operation.write and address == model.FLAGS and start - self.last_event < QUIET_NS:
             raise VectorError(f'FLAGS write at cycle {operation.cycle} is too close to an event')
         self.deliver()
         self.update_status(moment)
@@ -719,7 +728,7 @@ class Simulation:
             operation.error = bank.write(operation.address, operation.data, operation.strobes)
             alarm_write = address in (model.THRESHOLD, model.ALARM) or bank.alarm_enables() != enables
             if alarm_write:
-                if start - self.last_receive < QUIET_CYCLES:
+                if start - self.last_receive < QUIET_NS:
                     raise VectorError(f'alarm setting written at cycle {operation.cycle} during traffic')
                 self.last_alarm_write = moment
             if self.flowing():
@@ -834,12 +843,12 @@ def workload(run):
     traffic(run, TRAFFIC_START, stop)
     run.mark(TRAFFIC_START + 16 * LEAD, True)
     run.mark(stop, False)
-    status_reads(run, stop + QUIET_CYCLES)
+    status_reads(run, stop + cycles(QUIET_NS))
 
 
 def realrate(run):
     standard(run, delays=(3, 6, 10, 4))
-    spacing = 1000.0 / (4 * 61.44)
+    spacing = 1000.0 / (4 * 61.44) / CORE_PERIOD
     count = 6900
     lead = 4 * LEAD
     transmit_phase, receive_phase = run.random.random(2) * 4.0
@@ -860,7 +869,7 @@ def realrate(run):
     for m, moment in enumerate(receive_times):
         run.receive(int(moment), m % 4)
     stop = int(max(receive_times[-1], transmit_times[-1])) + 1
-    status_reads(run, stop + QUIET_CYCLES)
+    status_reads(run, stop + cycles(QUIET_NS))
 
 
 def core_reset(run):
@@ -877,7 +886,7 @@ def core_reset(run):
 
     # first reset: traffic pauses, with beats in the first cycle after it and before ready
     first = 4_980
-    length = 24
+    length = cycles(24)
     ready = resend_take_edge(first + length) + READY_EDGES
     run.remove(first - PRE_RESET_GAP, ready + 40)
     run.core_reset(first, length)
@@ -887,16 +896,16 @@ def core_reset(run):
     run.receive(first + length + 10, 0, extra=True)
 
     # second reset: both streams run through it
-    run.core_reset(9_517, 33)
-    cycle = status_reads(run, stop + QUIET_CYCLES)
+    run.core_reset(9_517, cycles(33))
+    cycle = status_reads(run, stop + cycles(QUIET_NS))
     cycle = run.read(cycle, model.THRESHOLD)
 
     # third reset, long and after a quiet spell: the bank shows the status from before it throughout
     third = cycle + 50
-    length = 600
+    length = cycles(600)
     run.core_reset(third, length)
     run.read_all(third + 40, STATUS_REGISTERS[:-1])
-    cycle = status_reads(run, third + length + QUIET_CYCLES + 50)
+    cycle = status_reads(run, third + length + cycles(QUIET_NS) + 50)
     history_cases(run, cycle + 100)
 
 
@@ -914,7 +923,7 @@ OVERWRITE_DELAY = 57
 LIMIT_BEATS = 250
 SWEEP_BEATS = 32_637
 CASE_FRAMES = 2
-CLEAR_GAP = 60
+CLEAR_GAP_NS = 60
 COUNT_HALF = (model.COUNT_MASK + 1) // 2
 REACH_SPAN = 512
 
@@ -957,12 +966,12 @@ def history_cases(run, cycle):
             cases.append((name, antenna, first, last, test, every))
 
     def read_flags(start, expected):
-        following = run.read(start + QUIET_CYCLES, model.FLAGS)
+        following = run.read(start + cycles(QUIET_NS), model.FLAGS)
         reads.append((run.operations[-1], expected))
         return following
 
     def clear_flags(cycle):
-        return run.write(cycle, model.FLAGS, model.FLAGS_FIELDS) + CLEAR_GAP
+        return run.write(cycle, model.FLAGS, model.FLAGS_FIELDS) + cycles(CLEAR_GAP_NS)
 
     def receive_frames(start, antenna):
         for _ in range(CASE_FRAMES):
@@ -975,7 +984,7 @@ def history_cases(run, cycle):
     cycle = run.configure(cycle, values) + 100
 
     # start the transmit streams after a core reset, then anchor every antenna, and lead antenna 3 by two beats
-    release = run.core_reset(cycle, 24)
+    release = run.core_reset(cycle, cycles(24))
     start = resend_take_edge(release, run.timing) + READY_EDGES + FRAME
     first = start
     start = frame(run, start, 1, receivers=())
@@ -1103,17 +1112,18 @@ def bank_reset(run):
 
     # re-anchor antennas 0 and 2 well before the reset, which must not re-anchor them again
     run.place_write(2_500, model.REANCHOR, 0x5)
-    cycle = run.place_bank_reset(4_000, 40)
-    run.read(cycle + 40, model.ANT_CFG)
+    length = cycles(40)
+    cycle = run.place_bank_reset(4_000, length)
+    run.read(cycle + length, model.ANT_CFG)
 
     # second reset, with the traffic stopping inside it: the core copies no set before set 1, and no beat applies set 1
-    length = 200
+    length = cycles(200)
     cycle = run.place_bank_reset(stop - 100, length)
 
     # drop an extra receive beat inside the reset, whose flag the first status set after it must carry
     inside = min(b.cycle for b in run.receives if b.cycle >= cycle + 50)
     run.receive(inside + 1, 2, extra=True)
-    cycle += length + QUIET_CYCLES + 50
+    cycle += length + cycles(QUIET_NS) + 50
     addresses = [model.ID, model.THRESHOLD, model.REANCHOR] + [model.ANT_CFG + 4 * a for a in range(4)]
     cycle = run.read_all(cycle, addresses)
     run.read_all(cycle, STATUS_REGISTERS)
@@ -1143,7 +1153,7 @@ def config(run):
         fields[antenna].update(change)
         values[antenna] = model.antenna_config(**fields[antenna])
         run.place_write(cycle, model.ANT_CFG + 4 * antenna, values[antenna])
-    cycle = run.read_all(stop + QUIET_CYCLES, [model.ANT_CFG + 4 * a for a in range(4)])
+    cycle = run.read_all(stop + cycles(QUIET_NS), [model.ANT_CFG + 4 * a for a in range(4)])
     status_reads(run, cycle)
 
 
@@ -1157,21 +1167,23 @@ def handshake_reset(run):
     write = 2_600
     take = write_take_edge(write)
     run.write(write, model.ANT_CFG + 8, model.antenna_config(11, 5, 2))
-    run.bank_reset(take - 2, 40)
-    resume = resend_take_edge(take - 2 + 40) + 60
-    run.read(take - 2 + 40, model.THRESHOLD)
+    length = cycles(40)
+    run.bank_reset(take - 2, length)
+    resume = resend_take_edge(take - 2 + length) + 60
+    run.read(take - 2 + length, model.THRESHOLD)
     segments.append((resume, resume + 1_600))
-    cycle = run.read_all(resume + 1_600 + QUIET_CYCLES, [model.ANT_CFG + 8, model.STATE, model.APPLIED + 8])
+    cycle = run.read_all(resume + 1_600 + cycles(QUIET_NS), [model.ANT_CFG + 8, model.STATE, model.APPLIED + 8])
     cycle = run.configure(cycle, values)
 
     # bank reset with the acknowledge in flight: the core holds the set until set 1 replaces it
     write = cycle + 100
     take = write_take_edge(write)
     run.write(write, model.ANT_CFG + 12, model.antenna_config(12, 6, 3))
-    run.bank_reset(take + 6, 60)
-    resume = resend_take_edge(take + 66) + 60
+    length = cycles(60)
+    run.bank_reset(take + 6, length)
+    resume = resend_take_edge(take + 6 + length) + 60
     segments.append((resume, resume + 1_600))
-    cycle = run.read_all(resume + 1_600 + QUIET_CYCLES,
+    cycle = run.read_all(resume + 1_600 + cycles(QUIET_NS),
                          [model.ANT_CFG + 12, model.STATE, model.APPLIED + 12, model.FLAGS])
     cycle = run.configure(cycle, values)
 
@@ -1179,7 +1191,7 @@ def handshake_reset(run):
     start = cycle + 100
     segments.append((start, start + 2_000))
     bank_reset_cycle = start + 1_000 + 7
-    cycle = run.read_all(start + 2_000 + QUIET_CYCLES, [model.STATE, model.FLAGS])
+    cycle = run.read_all(start + 2_000 + cycles(QUIET_NS), [model.STATE, model.FLAGS])
     cycle = run.configure(cycle, values)
 
     # core reset with the request just launched
@@ -1187,29 +1199,32 @@ def handshake_reset(run):
     take = write_take_edge(write)
     run.write(write, model.ANT_CFG, model.antenna_config(4, 6, 3))
     first_core = take - 2
-    resume = resend_take_edge(first_core + 24) + 60
+    first_length = cycles(24)
+    resume = resend_take_edge(first_core + first_length) + 60
     segments.append((resume, resume + 1_600))
-    cycle = resume + 1_600 + QUIET_CYCLES
+    cycle = resume + 1_600 + cycles(QUIET_NS)
 
     # core reset with the acknowledge in flight
     write = cycle + 100
     take = write_take_edge(write)
     run.write(write, model.ANT_CFG + 4, model.antenna_config(6, 6, 3))
     second_core = take + 6
-    resume = resend_take_edge(second_core + 25) + 60
+    second_length = cycles(25)
+    resume = resend_take_edge(second_core + second_length) + 60
     segments.append((resume, resume + 1_600))
     cycle = resume + 1_600 + 200
 
     # core reset during status transfers, with beats before ready
     third_core = cycle + 3
-    resume = third_core + 30 + 10
+    third_length = cycles(30)
+    resume = third_core + third_length + 10
     segments.append((resume, resume + 1_600))
-    final = resume + 1_600 + QUIET_CYCLES
+    final = resume + 1_600 + cycles(QUIET_NS)
 
     for start, stop in segments:
         traffic(run, start, stop, lead=8, receive_phase=write_phase(start, lead=8))
-    run.place_bank_reset(bank_reset_cycle, 30)
-    for cycle, length in ((first_core, 24), (second_core, 25), (third_core, 30)):
+    run.place_bank_reset(bank_reset_cycle, cycles(30))
+    for cycle, length in ((first_core, first_length), (second_core, second_length), (third_core, third_length)):
         run.core_reset(cycle, length)
         run.receive(cycle + length + 5, 1, extra=True)
         run.transmit(cycle + length + 9, 1, extra=True)
@@ -1257,9 +1272,9 @@ def pairing(run):
     # antenna 0 anchors afresh while antenna 1, next in turn, adapts
     run.place_write(receive_start + period * 200, model.REANCHOR, 0x1)
     run.place_write(receive_start + period * 450, model.REANCHOR, 0x4)
-    cycle = status_reads(run, stop + QUIET_CYCLES)
+    cycle = status_reads(run, stop + cycles(QUIET_NS))
     cycle = history_phases(run, cycle + 100)
-    status_reads(run, cycle + QUIET_CYCLES)
+    status_reads(run, cycle + cycles(QUIET_NS))
 
 
 # Delay and transmit balance that put the word a beat's generator needs at each history distance, where the
@@ -1305,7 +1320,7 @@ def history_phases(run, start):
         for address, data in writes:
             cycle = run.place_write(cycle, address, data)
             take = write_take_edge(cycle)
-            cycle += CONFIG_SPACING
+            cycle += cycles(CONFIG_SPACING_NS)
         resume = start + FRAME * math.ceil((take + 8 - start) / FRAME)
         while start < resume:
             start = frame(run, start, 1, receivers=())
@@ -1400,13 +1415,13 @@ def saturate(run):
     # x1 = (-32768, 0) gives x1_I^2 - x1_Q^2 = 2^30, so s_I rounds to 32768 and saturates
     for beat in [b for b in run.transmits if b.antenna == 1][::64]:
         beat.data = ((-32768, 0), beat.data[1])
-    cycle = run.read_all(stop + QUIET_CYCLES, STATUS_REGISTERS)
+    cycle = run.read_all(stop + cycles(QUIET_NS), STATUS_REGISTERS)
 
     # clear the alarm with the threshold below the residual, then above it
-    cycle = run.write(cycle, model.ALARM, 0xF) + 2 * ALARM_SETTLE_CYCLES
+    cycle = run.write(cycle, model.ALARM, 0xF) + cycles(2 * ALARM_SETTLE_NS)
     cycle = run.read(cycle, model.ALARM)
     cycle = run.write(cycle, model.THRESHOLD, FULL_MASK)
-    cycle = run.write(cycle, model.ALARM, 0x1) + 2 * ALARM_SETTLE_CYCLES
+    cycle = run.write(cycle, model.ALARM, 0x1) + cycles(2 * ALARM_SETTLE_NS)
     cycle = run.read(cycle, model.ALARM)
     run.read(cycle, model.STATE)
 
@@ -1429,7 +1444,7 @@ def apb_map(run):
     for address, data, strobes in [(0x014, FULL_MASK, 0xF), (0x014, 0, 0b0010), (0x014, 0x1234_5678, 0b0100),
                                    (0x014, 0xFFFF_0000, 0b1000), (0x01B, 0x0005_A3C4, 0xF),
                                    (0x014, model.ANT_CFG_RESET, 0xF)]:
-        cycle = run.write(cycle, address, data, strobes) + CONFIG_SPACING - APB_SPACING
+        cycle = run.write(cycle, address, data, strobes) + cycles(CONFIG_SPACING_NS) - cycles(APB_SPACING_NS)
         cycle = run.read(cycle, address & 0xFFC)
     cycle = run.read(cycle, model.REANCHOR)
 
@@ -1450,7 +1465,7 @@ def apb_map(run):
     run.transmit(cycle + 10, 3, extra=True)
 
     # send two transmit beats 2 cycles apart before ready, which set NOT_READY and no transmit drop
-    cycle = run.core_reset(cycle + 200, 24) + 10
+    cycle = run.core_reset(cycle + 200, cycles(24)) + 10
     run.receive(cycle, 2, extra=True)
     run.transmit(cycle + 6, 2, extra=True)
     run.transmit(cycle + 8, 0, extra=True)
@@ -1469,14 +1484,14 @@ def apb_map(run):
     for number in range(8):
         run.transmit(cycle + 16 * number, 0, extra=True)
         run.receive(cycle + 16 * number + 2, 0, extra=True)
-    cycle += 16 * 8 + QUIET_CYCLES
+    cycle += 16 * 8 + cycles(QUIET_NS)
     cycle = run.read(cycle, model.ALARM)
-    cycle = run.write(cycle, model.ALARM, 0xF, 0) + ALARM_SETTLE_CYCLES
+    cycle = run.write(cycle, model.ALARM, 0xF, 0) + cycles(ALARM_SETTLE_NS)
     cycle = run.read(cycle, model.ALARM)
-    cycle = run.write(cycle, model.ALARM, 0x1) + ALARM_SETTLE_CYCLES
+    cycle = run.write(cycle, model.ALARM, 0x1) + cycles(ALARM_SETTLE_NS)
     cycle = run.read(cycle, model.ALARM)
     cycle = run.write(cycle, model.THRESHOLD, FULL_MASK)
-    cycle = run.write(cycle, model.ALARM, 0x1) + ALARM_SETTLE_CYCLES
+    cycle = run.write(cycle, model.ALARM, 0x1) + cycles(ALARM_SETTLE_NS)
     cycle = run.read_all(cycle, [model.ALARM, model.STATE, model.RESIDUAL])
 
 
@@ -1502,10 +1517,10 @@ def silence(run):
         if beat.antenna == 3 and pause <= beat.cycle < pause + 600:
             beat.removed = True
     run.receive_cache = None
-    cycle = run.place_write(pause + 100, model.REANCHOR, 0x8) + CONFIG_SPACING
+    cycle = run.place_write(pause + 100, model.REANCHOR, 0x8) + cycles(CONFIG_SPACING_NS)
     run.place_write(cycle, model.REANCHOR, 0x8)
     run.place_write(silence_stop + 2_000, model.REANCHOR, 0x2)
-    status_reads(run, stop + QUIET_CYCLES)
+    status_reads(run, stop + cycles(QUIET_NS))
 
 
 def wrap(run):
@@ -1519,7 +1534,7 @@ def wrap(run):
     stop = fill_stop + 16 * 420
     run.stream(False, fill_stop, stop, antennas=(0, 1))
     run.stream(True, fill_stop + 16 * LEAD, stop, antennas=(0, 1))
-    status_reads(run, stop + QUIET_CYCLES)
+    status_reads(run, stop + cycles(QUIET_NS))
 
 
 # Test mode opens the tap gates, so taps take a write in every slot and only estimates of zero are known.
@@ -1542,22 +1557,24 @@ def test_mode(run):
     segment(TRAFFIC_START, stop)
     release = next(c for c in range(1_600, 1_700) if (c - TRAFFIC_START - 1) % 16 == 0
                    and pclk_edge_time(pclk_edge_after(drive_time(c))) - drive_time(c) > 9.0)
-    run.core_reset(release - 24, 24)
+    length = cycles(24)
+    run.core_reset(release - length, length)
     ready = resend_take_edge(release, run.timing) + READY_EDGES
     if not ready + READY_MARGIN - 2 < release + 16 < resend_take_edge(release) + READY_EDGES - READY_MARGIN:
         raise VectorError(f'the beat at {release + 16} does not tell test mode from functional mode')
-    start = status_reads(run, stop + QUIET_CYCLES)
+    start = status_reads(run, stop + cycles(QUIET_NS))
 
     # bank reset in mid-traffic, with a read in the first pclk cycle after it
     stop = start + 2_000
     segment(start, stop)
-    cycle = run.place_bank_reset(start + 1_000, 40)
-    run.read(cycle + 40, model.ANT_CFG)
+    length = cycles(40)
+    cycle = run.place_bank_reset(start + 1_000, length)
+    run.read(cycle + length, model.ANT_CFG)
 
     # first and second beat of antenna 2, whose estimates are zero
     for number in range(2):
         run.receive(stop + 100 + 16 * number, 2)
-    status_reads(run, stop + 116 + QUIET_CYCLES)
+    status_reads(run, stop + 116 + cycles(QUIET_NS))
 
 
 SCENARIOS = [
@@ -1635,13 +1652,20 @@ def generate(name, builder, seed, length, directory, timeline):
 
 
 def main():
+    global CORE_PERIOD
     parser = argparse.ArgumentParser(description='Write the testbench vector files of Tuba-TLC.')
     parser.add_argument('--fir-length', type=int, default=6, choices=(4, 6, 8))
     parser.add_argument('--output', default=os.path.join('tests', 'cases'))
+    parser.add_argument('--core-period', type=float, default=CORE_PERIOD,
+                        help='clk_core period in ns, as the testbench takes it in +period_ns')
     parser.add_argument('--timeline', action='store_true',
                         help='print the predicted crossing timeline of each run')
     parser.add_argument('runs', nargs='*', help='runs to generate, all by default')
     arguments = parser.parse_args()
+
+    # The testbench toggles clk_core every half period rounded to its 1 ps
+    # precision, so 0.909 ns runs there as 0.910 ns.
+    CORE_PERIOD = 2 * math.floor(arguments.core_period * 500 + 0.5) / 1000
     os.makedirs(arguments.output, exist_ok=True)
     chosen = [s for s in SCENARIOS if not arguments.runs or s[0] in arguments.runs]
     total = 0
