@@ -5,7 +5,7 @@ VERIFY_TIME_LIMIT := 600
 FAKERAM_MODEL := tb/models/fakeram_256x64.v
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails verify-netlist bench-test-mode-fails
+.PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails verify-netlist bench-test-mode-fails grade-bench grade-bench-fails
 
 # Netlist under test
 # The routed netlist is taken once the flow has written it. Until then the
@@ -145,3 +145,44 @@ bench-test-mode-fails: $(TIE_MODELS)
 	if ! grep -q "apb_pready is 0 with the bank out of reset" $$log || ! grep -q "no cleaned beat" $$log; then \
 		echo "bench-test-mode-fails: FAIL, the run failed for another reason"; exit 1; fi; \
 	echo "bench-test-mode-fails: PASS, the test_mode run failed without the bypass"
+
+# Testbench at the 1.1 GHz grade
+# The locked vectors place every crossing for a 1.0 ns clk_core, so the grade
+# runs the locked testbench on vectors that the generator writes for its own
+# period. Each run starts in GRADE_DIR, where tests/cases holds those vectors.
+GRADE_DIR := build/grade_bench
+GRADE_PERIOD_NS ?= $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design_1100mhz.json"))["clocks"] if c["port"] == "clk_core"))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a[6:] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
+BENCH_JOBS ?= 4
+BENCH_FILES = $(RTL) tb/models/ICGx1_ASAP7_75t_L.v $(TIE_MODELS) $(FAKERAM_MODEL) tb/tuba_tlc_tb.sv
+
+$(GRADE_DIR)/files.f: $(TIE_MODELS) FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(abspath $(BENCH_FILES)) > $@
+
+grade-bench: $(GRADE_DIR)/files.f
+	@if [ -z "$(GRADE_PERIOD_NS)" ] || [ -z "$(BENCH_RUNS)" ]; then \
+		echo "grade-bench: FAIL, no clk_core period or no bench runs read"; exit 1; fi; \
+	echo "vectors at clk_core $(GRADE_PERIOD_NS) ns in $(GRADE_DIR)/tests/cases"; \
+	rm -rf $(GRADE_DIR)/tests; \
+	python3 model/gen_vectors.py --core-period $(GRADE_PERIOD_NS) --output $(GRADE_DIR)/tests/cases \
+		> $(GRADE_DIR)/vectors.log 2>&1 || { tail -5 $(GRADE_DIR)/vectors.log; echo "grade-bench: FAIL, no vectors"; exit 1; }; \
+	grep -v '^ ' $(GRADE_DIR)/vectors.log | tail -1; \
+	if JOBS=$(BENCH_JOBS) TIME_LIMIT=$(VERIFY_TIME_LIMIT) \
+		SIMULATE="$(call SIMULATE,$(abspath $(GRADE_DIR)/files.f),tuba_tlc_tb,)" \
+		bash tests/bench_runs.sh $(GRADE_DIR) $(GRADE_PERIOD_NS) $(GRADE_DIR)/logs $(BENCH_RUNS); then \
+		echo "grade-bench: PASS, every run passed at +period_ns=$(GRADE_PERIOD_NS) on the grade's vectors"; \
+	else echo "grade-bench: FAIL"; exit 1; fi
+
+# The config run on the locked vectors must fail at the grade's period.
+grade-bench-fails: $(GRADE_DIR)/files.f
+	@if [ -z "$(GRADE_PERIOD_NS)" ]; then echo "grade-bench-fails: FAIL, no clk_core period read"; exit 1; fi; \
+	echo "config run on the locked vectors at +period_ns=$(GRADE_PERIOD_NS), which must fail"; \
+	log=$(GRADE_DIR)/locked_config.log; \
+	timeout $(VERIFY_TIME_LIMIT) $(call SIMULATE,$(GRADE_DIR)/files.f,tuba_tlc_tb,+test=config +period_ns=$(GRADE_PERIOD_NS)) \
+		> $$log 2>&1; status=$$?; \
+	grep -m 4 "^ERROR" $$log; \
+	if [ $$status -eq 124 ]; then echo "grade-bench-fails: FAIL, the run ran out of time"; exit 1; fi; \
+	if grep -q "^BENCH PASS" $$log || ! grep -q "^BENCH FAIL" $$log; then \
+		echo "grade-bench-fails: FAIL, the run did not fail"; exit 1; fi; \
+	echo "grade-bench-fails: PASS, the config run failed on the locked vectors"

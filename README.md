@@ -70,6 +70,7 @@ and the design tools and kit listed in [tools/README.rst](tools/README.rst).
 | `make placement-picture`, `make placement-table` | `doc/placement.png` and the placement table from the routed DEF |
 | `make views-check-fails`, `make worst-paths-fails`, `make views-compare-fails` | the views, worst-path and views comparison checks on faulty inputs, which must fail |
 | `make scan-sim`, `make xprop-sim` | scan shift through all eight chains, and the four-state reset simulation |
+| `make grade-bench`, `make grade-bench-fails` | the bench's 12 runs at the 1.1 GHz grade's 909 ps on vectors written for that period under `build/grade_bench/`, and the config run on the locked vectors at 909 ps, which must fail |
 | `python3 model/gen_vectors.py` | regenerates the bench's vectors in `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder. The block is flat, so there is no
