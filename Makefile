@@ -247,7 +247,7 @@ timing-groups:
 # counts as passed, and the target fails if any step did.
 # Both grades' configurations judge the one layout, each in a run of its own.
 SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_STEPS := signoff-run signoff-run-1100mhz scan-sim xprop-sim slvt-share port-slack-view check-floorplan \
+SIGNOFF_STEPS := signoff-run signoff-run-1100mhz grade-bench grade-bench-fails scan-sim xprop-sim slvt-share port-slack-view check-floorplan \
 	views-check liberty-slack placement-table worst-paths views-compare views-compare-fails
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(foreach grade,$(GRADES),$(LOGS)/signoff_$(grade).log)
