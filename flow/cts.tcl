@@ -18,7 +18,7 @@ detailed_placement
 # Each macro is clocked by its own gate. Left on the net, the gate would be
 # balanced as a sink and the macro would trail the registers that feed it by
 # the gate's delay, so the gate is hung on the register tree after it is
-# built, as a leaf beside the channel flip-flops.
+# built.
 set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} {
@@ -70,8 +70,12 @@ proc leaf_buffers {net} {
 # stages and the macro is clocked with the channel flip-flops, most of which
 # sit behind gates of their own. A clock buffer
 # behind the gate drives the macro pin, because the gate alone cannot drive
-# the pin's 25 fF within the clock slew limit. Gate and buffer sit at the
-# pin, in the channel's fence.
+# the pin's 25 fF within the clock slew limit. The buffer sits at the pin, in
+# the channel's fence, and the gate outside the fence beside the tree buffer
+# whose input net it taps. Placed at the pin, the gate hung 45 to 95 um of
+# wire on that net after the tree was balanced, which made every register
+# below the net late.
+set sram_channels {}
 foreach {gate macro_pin net} $sram_gates {
     set macro [$macro_pin getInst]
     set box [$macro_pin getBBox]
@@ -91,18 +95,20 @@ foreach {gate macro_pin net} $sram_gates {
         error "no leaf buffer of [$net getName] for [$gate getName]"
     }
     set tap [[$nearest findITerm A] getNet]
+    set tap_load $nearest
     for {set level 0} {$level < $sram_gate_levels_up} {incr level} {
         set parent [[$tap getFirstOutput] getInst]
         if {![string match BUF* [[$parent getMaster] getName]]} {
             break
         }
         set tap [[$parent findITerm A] getNet]
+        set tap_load $parent
     }
     [$gate findITerm CLK] connect $tap
     set gated_net [[$gate findITerm GCLK] getNet]
     $gated_net setSigType CLOCK
 
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_driver] "[$macro getName].clock_buffer"]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_drivers 0]] "[$macro getName].clock_buffer"]
     set pin_net [odb::dbNet_create $block "[$macro getName].clock"]
     $pin_net setSigType CLOCK
     $macro_pin disconnect
@@ -114,8 +120,12 @@ foreach {gate macro_pin net} $sram_gates {
     set row_height [[$driver getMaster] getHeight]
     $driver setLocation [expr {$x - $driver_width / 2}] [expr {$y - $row_height}]
     $driver setPlacementStatus PLACED
-    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - 2 * $row_height}]
+    lassign [$tap_load getLocation] tap_x tap_y
+    $gate setLocation $tap_x [expr {$tap_y - $row_height}]
     $gate setPlacementStatus PLACED
+    if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] removeInst $gate
+    }
     foreach group [$block getGroups] {
         set region [$group getRegion]
         if {$region eq "NULL"} {
@@ -124,14 +134,12 @@ foreach {gate macro_pin net} $sram_gates {
         foreach box [$region getBoundaries] {
             if {$x >= [$box xMin] - 2 * $dbu && $x <= [$box xMax] + 2 * $dbu && $y >= [$box yMin] && $y <= [$box yMax]} {
                 $group addInst $driver
-                if {[$gate getGroup] eq "NULL"} {
-                    $group addInst $gate
-                }
+                dict set sram_channels $gate $group
             }
         }
     }
-    puts [format "[$macro getName] clocked by [$gate getName] through [$driver getName], on [$tap getName] above [$nearest getName] %.1f um away" \
-        [expr {$best / double($dbu)}]]
+    puts [format "[$macro getName] clocked by [$gate getName] through [$driver getName], on [$tap getName] above [$nearest getName] %.1f um away, gate %.1f um from the pin" \
+        [expr {$best / double($dbu)}] [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]]
 }
 global_connect
 detailed_placement
@@ -142,6 +150,53 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Size each SRAM gate and its buffer to the channel
+# A tree stage is worth about 40 ps at SS, too coarse to put the macro within
+# 10 ps of its channel flip-flops, so gate and buffer take the sizes whose
+# pin arrival lies nearest the mean arrival of those flip-flops at both
+# corners.
+proc channel_offsets {macro_pin group} {
+    set flops {}
+    foreach inst [$group getInsts] {
+        if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+            lappend flops [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+        }
+    }
+    set offsets {}
+    foreach side {max min} {
+        set total 0.0
+        foreach flop $flops {
+            set total [expr {$total + [get_property $flop arrival_${side}_rise]}]
+        }
+        lappend offsets [expr {[get_property $macro_pin arrival_${side}_rise] - $total / [llength $flops]}]
+    }
+    return $offsets
+}
+foreach {gate macro_pin net} $sram_gates {
+    set macro [$macro_pin getInst]
+    set pin [get_pins [$macro getName]/$sram_clock_pin]
+    set driver [get_cells [$macro getName].clock_buffer]
+    set best ""
+    foreach gate_cell $sram_gate_cells {
+        replace_cell [get_cells [$gate getName]] [get_lib_cells */$gate_cell]
+        foreach driver_cell $sram_clock_drivers {
+            replace_cell $driver [get_lib_cells */$driver_cell]
+            lassign [channel_offsets $pin [dict get $sram_channels $gate]] slow fast
+            set worst [expr {max(abs($slow), abs($fast))}]
+            if {$best eq "" || $worst < $best_worst} {
+                set best [list $gate_cell $driver_cell $slow $fast]
+                set best_worst $worst
+            }
+        }
+    }
+    lassign $best gate_cell driver_cell slow fast
+    replace_cell [get_cells [$gate getName]] [get_lib_cells */$gate_cell]
+    replace_cell $driver [get_lib_cells */$driver_cell]
+    puts [format "[$macro getName] takes $gate_cell and $driver_cell, %+.1f ps from its channel at SS and %+.1f ps at FF" $slow $fast]
+}
+detailed_placement
 estimate_parasitics -placement
 report_stage cts_before_repair
 

@@ -130,8 +130,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 25
 set sram_clock_pin clk
-set sram_clock_driver BUFx4_ASAP7_75t_L
 set sram_gate_levels_up 2
+# The SRAM gate drives 45 to 95 um of wire from its tap to the buffer at the
+# pin, and the tree stage takes the pair of sizes that puts the macro
+# nearest its channel flip-flops.
+set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set sram_clock_drivers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Timing repair
 set setup_margin 10
