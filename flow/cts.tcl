@@ -198,6 +198,75 @@ foreach {gate macro_pin net} $sram_gates {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Even out the leaves
+# The tree builder balances the branches behind the gates coarsely, and the
+# registers of single leaves arrive up to 18 ps from the mean at SS. A leaf
+# buffer whose registers lie further than the tolerance from the mean of
+# their clock takes the tree buffer size that brings them nearest it at both
+# corners, as long as the slew at those registers stays within the aim.
+proc sink_offset {sinks means} {
+    set offsets {}
+    foreach side {max min} mean $means {
+        set total 0.0
+        foreach pin $sinks {
+            set total [expr {$total + [get_property $pin arrival_${side}_rise]}]
+        }
+        lappend offsets [expr {abs($total / [llength $sinks] - $mean)}]
+    }
+    return [tcl::mathfunc::max {*}$offsets]
+}
+proc sink_slew {sinks} {
+    set slew 0.0
+    foreach pin $sinks {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+foreach clock [all_clocks] {
+    set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
+    set means {}
+    foreach side {max min} {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [get_property $pin arrival_${side}_rise]}]
+        }
+        lappend means [expr {$total / [llength $pins]}]
+    }
+    set leaves {}
+    foreach pin $pins {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[string match BUF* [get_property $driver ref_name]]} {
+            dict lappend leaves [get_full_name $driver] $pin
+        }
+    }
+    set resized 0
+    dict for {name sinks} $leaves {
+        set leaf [get_cells $name]
+        set best [get_property $leaf ref_name]
+        set best_offset [sink_offset $sinks $means]
+        if {$best_offset <= $clock_leaf_tolerance} {
+            continue
+        }
+        set first $best
+        set slew_limit [expr {max([sink_slew $sinks], $clock_leaf_slew)}]
+        foreach cell $clock_buffers {
+            replace_cell $leaf [get_lib_cells */$cell]
+            set offset [sink_offset $sinks $means]
+            if {$offset < $best_offset && [sink_slew $sinks] <= $slew_limit} {
+                set best $cell
+                set best_offset $offset
+            }
+        }
+        replace_cell $leaf [get_lib_cells */$best]
+        if {$best ne $first} {
+            incr resized
+        }
+    }
+    puts "[get_name $clock]: [dict size $leaves] leaves, $resized resized"
+}
+detailed_placement
+estimate_parasitics -placement
 report_stage cts_before_repair
 
 # Repair setup, then hold at both corners

@@ -136,6 +136,10 @@ set sram_gate_levels_up 2
 # nearest its channel flip-flops.
 set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set sram_clock_drivers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# A leaf is resized when its registers arrive more than the tolerance (ps)
+# from the mean, to a size that keeps their slew within the aim (ps).
+set clock_leaf_tolerance 5
+set clock_leaf_slew 40
 
 # Timing repair
 set setup_margin 10
