@@ -14,6 +14,46 @@ set_wire_rc -clock -layer $clock_wire_layer
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
+# Move each clock gate to the centre of its sinks
+# The placer leaves a gate near its enable logic, up to 88 um from the centre
+# of the registers that it clocks, and the tree builder moves it only part
+# of the way, so the tree below it starts off centre. Gates within a few
+# microns of the centre stay where they are. The SRAM gates are placed with
+# their macros below.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$sink getMaster] isBlock]} {
+            continue
+        }
+        set box [$sink getBBox]
+        incr sinks
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$sinks == 0} {
+        continue
+    }
+    set x [expr {$sum_x / $sinks}]
+    set y [expr {$sum_y / $sinks}]
+    set box [$inst getBBox]
+    if {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) < $clock_gate_offset * $dbu} {
+        continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr moved
+}
+puts "$moved clock gates moved to the centre of their registers"
+detailed_placement
+
 # Take the SRAM gates off the clock net
 # Each macro is clocked by its own gate. Left on the net, the gate would be
 # balanced as a sink and the macro would trail the registers that feed it by

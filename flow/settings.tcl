@@ -129,6 +129,9 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 25
+# A clock gate further than this (um) from the centre of its registers is
+# moved there before the tree is built.
+set clock_gate_offset 5
 set sram_clock_pin clk
 set sram_gate_levels_up 2
 # The SRAM gate drives 45 to 95 um of wire from its tap to the buffer at the
