@@ -980,12 +980,25 @@ tree, so that the interface flip-flops in the channels and the macro see
 nearly the same edge. The clock-tree stage takes the gate off the clock net
 before the tree is built, then connects it to the input net of the buffer
 two stages above the leaf buffer nearest the macro's clock pin, so that the
-gate and the buffer behind it stand in for tree stages. Most channel
-flip-flops sit behind gates of their own, and hung one stage above the leaf
-the macros trailed them by 22 to 30 ps at SS. The gate cannot
+gate and the buffer behind it stand in for tree stages. The gate cannot
 drive the macro pin's 25 fF within the 60 ps clock-pin slew at TT (about
-187 ps from ICGx1), so a BUFx4 sits between the gate and the pin. Gate and
-buffer are placed at the pin, inside the channel's fence.
+187 ps from ICGx1), so a clock buffer sits between the gate and the pin,
+inside the channel's fence. The gate stands beside the tree buffer whose
+input net it shares, outside the fence. In release 1.2 it stood at the pin
+and hung 45 to 95 um of wire on that tree net after the tree was balanced,
+which made every register below the net late. Once the tree is built, the
+stage tries ICGx2 to ICGx5 for the gate and BUFx4, BUFx6f and BUFx8 for the
+pin buffer, and keeps the pair whose pin arrival lies nearest the mean
+arrival of the channel flip-flops at both corners, since one tree stage is
+worth about 40 ps at SS.
+
+The other clock gates are moved to the centre of the registers that they
+clock before the tree is built, where they stand more than 5 um from it;
+the placer had left them near their enable logic, up to 88 um away. After
+the SRAM gates are sized, a leaf buffer whose registers arrive more than
+5 ps from their clock's mean at SS or FF takes the tree buffer size that
+brings them nearest it, within a 40 ps slew aim. Both bring the gated
+branches to the free tree rather than delaying the free tree.
 
 .. list-table:: Budget of the SRAM clock pins
    :header-rows: 1
@@ -993,12 +1006,12 @@ buffer are placed at the pin, inside the channel's fence.
    * - Item
      - Budget
    * - macro pin against the mean arrival of its channel flip-flops
-     - within 25 ps at SS and FF; a later macro loses hold on its 139
+     - within 10 ps at SS and FF; a later macro loses hold on its 139
        inputs and setup on its read data, an earlier one loses setup on its
        inputs, which have the whole cycle, and hold on its read data, which
        its clock-to-output delay covers
    * - clock-pin slew at TT
-     - 60 ps, from the BUFx4
+     - 60 ps, from the pin buffer
    * - clock latency of the block
      - within 10 ps of release 1.2's at SS and FF (233.5 and 147.1 ps in
        its sign-off run), which the top already takes, so that the top's
@@ -1006,7 +1019,8 @@ buffer are placed at the pin, inside the channel's fence.
        and 137.3 ps)
 
 The gates serve the power goal of release 1.2, at most 28.0 mW on the
-workload at TT as sign-off reports it, against 38.69 mW for release 1.1. The
+workload at TT as sign-off reports it, against 38.69 mW for release 1.1, and
+release 1.3 keeps that goal at each grade's period. The
 SRAM clock pins took 10.77 mW of that, the flip-flops whose clock ran in
 every cycle about 5 mW, and 6.00 mW is the fixed allowance of 1.5 mW per
 SRAM. The run record of the power budget gives each group's expected saving.
