@@ -627,3 +627,110 @@ data, and did not read the RTL or the interface notes.
      - The Slot schedule cites run 016; the placement table and figures
        are drawn again from the release 1.3 layout.
      - ``make placement-table``
+
+The clock-tree stage of release 1.3 (the SRAM gates beside their tapped tree
+buffers and sized to their channels, the unit gates at the centre of their
+registers, the leaves sized to the mean) was reviewed as a change of the
+Clocking and power section, by a reviewer who saw only the requirements and
+the specification. It worked setup and hold into and out of the SRAMs with
+the macro 10 ps early, the SRAM gate's enable, the pin slew from the larger
+pin buffers, the port registers, free and gated registers, scan shift with
+every gate open, reset, spare cells and metal-only changes, and found those
+sound apart from rows C1 to C11. The figures in the fixes come from runs
+``r1000`` and ``r1100`` on the layout of release 1.3 and from the flow's
+final stage report of that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - No step holds the mean clock arrival to release 1.2's, and the new
+       steps move it.
+     - high
+     - None in the flow: the sign-off runs give 239.5 ps at SS and
+       148.0 ps at FF, 6.0 and 0.9 ps above release 1.2's 233.5 and
+       147.1 ps. The flow's ``clock_mean`` lines read 256.8 and 136.2 ps
+       against 252.5 and 135.3 ps on release 1.2's layout. No root trim
+       was added.
+     - sign-off ``clocks`` figures; ``clock_mean`` lines
+   * - C2
+     - The SRAM gate and pin buffer are sized on placement estimates before
+       the leaves are resized and before routing, so the pins can drift
+       from their channels afterwards.
+     - high
+     - Not changed: on the routed layout the final stage report gives the
+       four pins -3.9 to +2.0 ps from their channel flip-flops at SS and
+       -6.7 to -2.6 ps at FF, inside 10 ps. No sizing after routing was
+       written, so a later layout must be read again.
+     - ``sram_clock`` lines of every stage report; sign-off ``slack``
+   * - C3
+     - The fence membership of the moved gate and of the pin buffer was not
+       stated.
+     - medium
+     - The stage takes the gate out of its fence group and puts the pin
+       buffer into it; the Floorplan section now says so.
+     - sign-off ``placement``
+   * - C4
+     - The plan does not show that twelve gate and buffer pairs can reach
+       the 10 ps window at both corners, nor what happens when none does.
+     - medium
+     - None written: the pair whose worse corner lies nearest is kept,
+       and all four macros came within 10 ps. No fallback to
+       another tap is written.
+     - ``sram_clock`` lines
+   * - C5
+     - A gate moved to the centre of its registers can land in a channel,
+       a halo or a macro.
+     - medium
+     - The legalizer that follows keeps it out of fences, halos and
+       macros; how far it then moved each gate is not reported.
+     - sign-off ``placement``
+   * - C6
+     - A moved gate's enable path grows with the distance to its enable
+       logic.
+     - medium
+     - Not changed: gates more than 5 um off moved, and the enables are
+       timed with the rest; setup at SS is +40.0 ps at 909 ps and
+       +111.6 ps at 1.0 GHz.
+     - sign-off ``slack`` at both grades
+   * - C7
+     - The 10 ps SRAM pin budget is nominal and against the mean, while
+       hold is checked on each path with derates.
+     - low
+     - The budget row now says so; hold at FF is +13.8 ps at sign-off
+       (SRAM paths +16.7 ps).
+     - sign-off ``slack``
+   * - C8
+     - The 28.0 mW goal was not derived for the grade, and the sentence
+       on release 1.1's groups read as a share of it.
+     - medium
+     - Sign-off gives 23.13 mW at 1.0 GHz and 24.75 mW at 909 ps; the
+       sentence is reworded and says that the SRAM allowance does not
+       scale with the clock.
+     - sign-off ``power`` in both configurations
+   * - C9
+     - The leaf rule leaves the deciding corner and the slew corner open,
+       runs once, and also slows early free leaves, against the summary.
+     - low
+     - The text now gives the rule as run (one pass, the larger corner
+       offset, the slew aim at SS) and says that it also slows early free
+       leaves.
+     - sign-off ``clocks`` (skew 23.4 ps)
+   * - C10
+     - The gate's output net to the pin buffer has no slew aim.
+     - low
+     - None: sign-off's slew checks pass on every net, and the clock slew
+       at the registers is 29.5 ps against 60 ps.
+     - sign-off ``electrical``, ``clocks``
+   * - C11
+     - The budget row counted 139 macro inputs; 139 is the macro's signal
+       pin count.
+     - low
+     - The row now gives the 74 inputs besides the clock.
+     - specification, Clocking and power

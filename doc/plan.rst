@@ -691,7 +691,9 @@ macros 10 um apart in each pair and their 1 um halos inside that gap. The left m
 mirrored (MY) and the right one is not (R0), so the 139 pins of each macro,
 which lie on M4 along its 42 um edge, face the pair's channel. Each channel is
 10 um wide: it holds 278 pins over 42 um and about 300 interface flip-flops
-with their hold buffers, and a fence keeps every other cell out of it. Each
+with their hold buffers and the two SRAM pin clock buffers, and a fence
+keeps every other cell out of it. The SRAM clock gates and the tree's own
+buffers stand outside the fences. Each
 macro has a 1 um halo. Read and write data cross the macros on M5 to M7, which
 the macros do not block.
 
@@ -710,8 +712,8 @@ Timing-driven placement alone puts the banks and lanes, with no region or
 guide. ``make placement-picture`` draws the placed units of the routed layout
 in colour (``doc/placement.png``, generated), and ``make placement-table``
 gives each bank's and lane's placed box and the distance from each bank to
-every lane. The tables below are its output on the signed-off layout of
-release 1.2 (run ``fresh12``, commit ``680147d``). A bank counts the cells of its registers and clock gates
+every lane. The tables below are its output on the layout of release 1.3
+that runs ``r1000`` and ``r1100`` signed off. A bank counts the cells of its registers and clock gates
 and the read and write logic traced to them through the nets.
 
 .. image:: placement.png
@@ -727,50 +729,50 @@ and the read and write logic traced to them through the nets.
      - Full box (x0 y0 x1 y1)
      - Centroid (x y)
    * - Bank 0
-     - 3447
-     - 80.4 5.4 105.8 50.5
-     - 58.3 1.6 109.0 68.0
-     - 94.1 28.3
+     - 3629
+     - 75.4 23.2 108.0 55.4
+     - 57.2 18.9 111.0 65.3
+     - 91.4 38.2
    * - MAC lane 0
-     - 2991
-     - 28.1 3.8 99.1 44.3
-     - 18.9 1.6 107.9 49.4
-     - 70.9 20.2
+     - 3097
+     - 26.2 3.2 106.4 42.4
+     - 18.4 1.6 111.5 54.0
+     - 84.7 17.7
    * - LMS lane 0
      - 145
-     - 52.5 27.3 67.5 37.2
-     - 51.5 26.2 69.5 38.6
-     - 60.8 31.8
+     - 46.4 30.2 73.5 39.9
+     - 44.0 28.1 75.4 42.4
+     - 60.3 35.3
    * - Bank 1
-     - 3370
-     - 27.5 3.8 58.0 35.1
-     - 25.1 1.6 94.9 40.2
-     - 41.9 19.1
+     - 3408
+     - 37.5 4.0 71.3 32.1
+     - 34.0 1.6 86.2 39.7
+     - 54.4 17.9
    * - MAC lane 1
-     - 3004
-     - 6.9 10.3 46.8 40.8
-     - 3.7 4.0 60.9 49.4
-     - 19.7 25.2
+     - 3113
+     - 9.9 4.0 61.2 34.6
+     - 7.5 1.6 70.0 39.4
+     - 24.2 18.1
    * - LMS lane 1
      - 145
-     - 41.7 28.9 57.4 38.3
-     - 40.8 28.1 60.1 39.4
-     - 49.1 34.0
+     - 46.2 28.6 55.0 39.9
+     - 44.3 27.3 56.5 42.9
+     - 51.9 33.8
    * - Bank 2
-     - 3473
-     - 36.5 47.0 72.6 75.7
-     - 33.9 18.9 76.6 80.2
-     - 53.2 60.5
+     - 3534
+     - 31.1 45.1 68.4 77.2
+     - 27.5 21.9 72.0 80.5
+     - 50.2 62.6
    * - MAC lane 2
-     - 3002
-     - 10.4 52.9 63.1 82.1
-     - 8.3 48.6 73.8 86.9
-     - 24.5 67.3
+     - 3144
+     - 7.6 52.9 60.8 85.0
+     - 5.3 44.0 69.0 89.4
+     - 21.3 68.8
    * - LMS lane 2
      - 145
-     - 42.8 38.3 57.2 48.1
-     - 42.3 37.5 59.7 49.7
-     - 49.4 42.9
+     - 44.3 43.0 54.0 54.8
+     - 43.8 39.4 56.4 55.9
+     - 50.3 50.6
 
 .. list-table:: Distance from each bank to each lane, centroid to centroid, with the gap between the boxes in parentheses (um)
    :header-rows: 1
@@ -784,35 +786,36 @@ and the read and write logic traced to them through the nets.
      - LMS lane 2
      - Placement
    * - Bank 0
-     - **24.6 (0.0)**
-     - 74.4 (33.6)
-     - 79.8 (17.5)
-     - **33.5 (12.9)**
-     - 45.4 (23.0)
-     - 47.0 (23.2)
+     - **21.6 (0.0)**
+     - 70.1 (14.3)
+     - 76.5 (14.6)
+     - **31.2 (1.9)**
+     - 39.8 (20.5)
+     - 42.9 (21.4)
      - beside its lanes
    * - Bank 1
-     - 29.0 (0.0)
-     - **23.0 (0.0)**
-     - 51.3 (17.8)
-     - 22.8 (0.0)
-     - **16.6 (0.0)**
-     - 25.0 (3.2)
+     - 30.3 (0.0)
+     - **30.2 (0.0)**
+     - 60.7 (20.8)
+     - 18.4 (0.0)
+     - **16.1 (0.0)**
+     - 32.9 (10.9)
      - beside its lanes
    * - Bank 2
-     - 44.1 (2.7)
-     - 48.7 (6.2)
-     - **29.5 (0.0)**
-     - 29.8 (9.8)
-     - 26.8 (8.7)
-     - **18.0 (0.0)**
+     - 56.6 (2.7)
+     - 51.5 (10.5)
+     - **29.7 (0.0)**
+     - 29.1 (5.2)
+     - 28.8 (5.2)
+     - **12.0 (0.0)**
      - beside its lanes
 
 Every bank's box touches that of its own MAC lane, and each bank lies
 nearer its own lanes than any other by centroid. Each LMS lane lies within
-13 um of its bank's box. In release 1.0 MAC lane 2 was split and its
+2 um of its bank's box. In release 1.0 MAC lane 2 was split and its
 centroid lay nearer bank 0 (closure record, run 011). The placer put the
-units of release 1.2 apart without a region or guide. The MAC read ports are
+units of releases 1.2 and 1.3 apart without a region or guide; bank 1 lies
+nearer its own MAC lane than MAC lane 0 by only 0.1 um. The MAC read ports are
 registered in the lanes and keep over 300 ps at SS, so a MAC lane's distance
 from its bank does not limit timing. The ports that limit it are the LMS
 write-back loop's.
@@ -997,8 +1000,11 @@ clock before the tree is built, where they stand more than 5 um from it;
 the placer had left them near their enable logic, up to 88 um away. After
 the SRAM gates are sized, a leaf buffer whose registers arrive more than
 5 ps from their clock's mean at SS or FF takes the tree buffer size that
-brings them nearest it, within a 40 ps slew aim. Both bring the gated
-branches to the free tree rather than delaying the free tree.
+brings them nearest it, within a 40 ps slew aim at SS, in one pass; the
+larger of its offsets at the two corners decides. Both bring the gated
+branches toward the free tree, and the leaf step also slows free leaves that
+arrive early. Moved gates are legalized with the rest of the design, which
+keeps them out of the fences, halos and macros.
 
 .. list-table:: Budget of the SRAM clock pins
    :header-rows: 1
@@ -1006,7 +1012,9 @@ branches to the free tree rather than delaying the free tree.
    * - Item
      - Budget
    * - macro pin against the mean arrival of its channel flip-flops
-     - within 10 ps at SS and FF; a later macro loses hold on its 139
+     - within 10 ps at SS and FF between the pin and the mean of its
+       channel flip-flops, nominal and without derates (sign-off times each
+       path with them); a later macro loses hold on its 74
        inputs and setup on its read data, an earlier one loses setup on its
        inputs, which have the whole cycle, and hold on its read data, which
        its clock-to-output delay covers
@@ -1020,10 +1028,10 @@ branches to the free tree rather than delaying the free tree.
 
 The gates serve the power goal of release 1.2, at most 28.0 mW on the
 workload at TT as sign-off reports it, against 38.69 mW for release 1.1, and
-release 1.3 keeps that goal at each grade's period. The
-SRAM clock pins took 10.77 mW of that, the flip-flops whose clock ran in
-every cycle about 5 mW, and 6.00 mW is the fixed allowance of 1.5 mW per
-SRAM. The run record of the power budget gives each group's expected saving.
+release 1.3 keeps that goal at each grade's period. Of release 1.1's
+38.69 mW, the SRAM clock pins took 10.77 mW, the flip-flops whose clock ran
+in every cycle about 5 mW, and 6.00 mW is the fixed allowance of 1.5 mW per
+SRAM, which does not scale with the clock. The run record of the power budget gives each group's expected saving.
 
 Every layout stage's report gives each macro pin's rising arrival beside the
 mean of its channel flip-flops at both corners (lines ``sram_clock`` in
