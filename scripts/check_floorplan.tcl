@@ -104,9 +104,10 @@ proc is_repeater {inst} {
 }
 
 # A repeater that drives a cell of the SRAM interface serves it too, such as
-# a hold buffer on the scan input of a channel flip-flop.
-proc feeds_serving {inst serving} {
-    if {![is_repeater $inst]} {
+# a hold buffer on the scan input of a channel flip-flop, and so does each
+# repeater of a chain that ends there.
+proc feeds_serving {inst serving {depth 0}} {
+    if {![is_repeater $inst] || $depth > 8} {
         return 0
     }
     foreach iterm [$inst getITerms] {
@@ -114,7 +115,8 @@ proc feeds_serving {inst serving} {
             continue
         }
         foreach load [[$iterm getNet] getITerms] {
-            if {[$load getInst] in $serving} {
+            set cell [$load getInst]
+            if {$cell in $serving || [feeds_serving $cell $serving [expr {$depth + 1}]]} {
                 return 1
             }
         }
