@@ -59,14 +59,17 @@ if {[dict size $reference] != 2} {
 # Take sign-off's worst setup slack at each interface
 # Its table has one row for each endpoint, so an input port counts where it
 # starts the worst path to its register.
-set interfaces {
-    "TX in"          in  clk_core 450  {tx_*}
-    "RX in"          in  clk_core 650  {rx_*}
-    "cleaned RX out" out clk_core 650  {clean_*}
-    "APB in"         in  pclk     4000 {apb_*}
-    "APB out"        out pclk     4000 {apb_*}
-    "alarm"          out pclk     4000 {alarm}
-}
+# The clk_core budgets are the specification's shares of the grade's period.
+set core_period $::env(CLK_CORE_PERIOD_PS)
+set tx_budget [expr {$core_period * 0.45}]
+set rx_budget [expr {$core_period * 0.65}]
+set interfaces [list \
+    "TX in"          in  clk_core $tx_budget {tx_*} \
+    "RX in"          in  clk_core $rx_budget {rx_*} \
+    "cleaned RX out" out clk_core $rx_budget {clean_*} \
+    "APB in"         in  pclk     4000       {apb_*} \
+    "APB out"        out pclk     4000       {apb_*} \
+    "alarm"          out pclk     4000       {alarm}]
 set signoff {}
 foreach line [rows $signoff_timing] {
     set fields [split $line \t]
@@ -105,7 +108,7 @@ foreach {interface direction clock budget pattern} $interfaces {
     set nominal [expr {$signoff_slack + ($direction eq "in" ? $offset : -$offset)}]
     set residual [expr {$model_slack - $nominal}]
     set largest [expr {max($largest, abs($residual))}]
-    lappend table [format "%-15s %-8s %6d %7.1f %8.1f %8.1f %8.1f %8.1f %7.1f %8.1f  %s" \
+    lappend table [format "%-15s %-8s %6.1f %7.1f %8.1f %8.1f %8.1f %8.1f %7.1f %8.1f  %s" \
         $interface $clock $budget $arc $model_slack [dict get $block router $interface] [dict get $block signoff $interface] \
         $signoff_slack $offset $residual [lindex $signoff_path [expr {$direction eq "in" ? 0 : 1}]]]
 }

@@ -117,7 +117,7 @@ liberty-slack-$(1): views-check
 			$(PINNED) $(ROUTER) scripts/interface_slack.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 		$(QUIET_LOG) $$$$log; \
 	done
-	@MODEL_ROWS=$(VIEW_CHECKS)/model_$(1)_SS.tsv ROUTER_ROWS=$(VIEW_CHECKS)/block_$(1)_router.tsv \
+	@CLK_CORE_PERIOD_PS=$(GRADE_PERIOD_$(1)) MODEL_ROWS=$(VIEW_CHECKS)/model_$(1)_SS.tsv ROUTER_ROWS=$(VIEW_CHECKS)/block_$(1)_router.tsv \
 		SIGNOFF_ROWS=$(VIEW_CHECKS)/block_$(1)_signoff.tsv SIGNOFF_TIMING=$(call signoff_timing,$(1)) \
 		SLACK_TABLE=$(VIEWS)/$(1)_liberty_slack.txt tclsh scripts/liberty_slack.tcl
 endef
