@@ -5,8 +5,10 @@ These notes are for the owner of the DFE chip's top level, which carries two
 instances of ``tuba_tlc``, one for each group of four antennas. The ports and
 registers are described in the interface document (Tuba-TLC interface), and
 the function in the specification (Tuba-TLC specification). Figures below
-come from release 1.2's run ``fresh12`` (run 015), the whole ``make
-signoff`` of a fresh clone, unless a line names another source.
+come from release 1.3's sign-off runs ``r1000`` (1.0 GHz) and ``r1100``
+(the 1.1 GHz grade) on the one layout of release 1.3 (run 017), and from
+the views that ``make views`` builds of it, unless a line names another
+source.
 
 Views
 -----
@@ -41,16 +43,119 @@ is missing, does not read, or whose pins differ from the netlist's ports.
        corner, so the two files are the same
    * - ``sdc/tuba_tlc_func_SS.sdc``, ``_func_FF``, ``_shift_SS``,
        ``_shift_FF``
-     - the block's constraints for each mode and corner, with the port
-       delays resolved to numbers (see Clocks below), readable without any
-       other file
-   * - ``tuba_tlc_port_slack.txt``
-     - the worst SS setup slack of each register-file read and write port,
-       from the signed-off layout on the sign-off run's own parasitics;
-       the first line names the database and parasitics
-   * - ``tuba_tlc_liberty_slack.txt``
-     - the timing model's port slack at the top set beside the block's own
-       (see Timing models below)
+     - the block's constraints at 1.0 GHz for each mode and corner, with
+       the port delays resolved to numbers (see Clocks below), readable
+       without any other file
+   * - ``sdc/tuba_tlc_1100mhz_func_SS.sdc`` and the other three
+     - the same at the 1.1 GHz grade, clk_core at 909 ps
+   * - ``tuba_tlc_port_slack.txt``, ``tuba_tlc_1100mhz_port_slack.txt``
+     - the worst SS setup slack of each register-file read and write port
+       at each grade's period, from the signed-off layout on that grade's
+       sign-off parasitics; the first lines name the database, the
+       parasitics and the period
+   * - ``tuba_tlc_liberty_slack.txt``, ``tuba_tlc_1100mhz_liberty_slack.txt``
+     - the timing model's port slack at the top set beside the block's own,
+       at each grade (see Timing models below)
+
+Speed grades
+------------
+
+One layout and one set of views serve two speed grades. Take the same GDS,
+LEF, netlist, timing models and parasitics for either, and the constraints
+and port-slack table of the grade that the chip runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz grade
+   * - clk_core period
+     - 1000 ps
+     - 909 ps
+   * - constraints
+     - ``sdc/tuba_tlc_*.sdc``
+     - ``sdc/tuba_tlc_1100mhz_*.sdc``
+   * - TX input delay, RX input and cleaned output delay
+     - 450 ps, 650 ps
+     - 409.05 ps, 590.85 ps (45% and 65% of the period)
+   * - pclk, APB budgets, scan shift
+     - 100 MHz, 4 ns, 100 MHz
+     - the same
+   * - latency, RX port to cleaned port
+     - 2 cycles, 2.0 ns
+     - 2 cycles, 1.82 ns
+   * - throughput
+     - one RX beat every 4 cycles, 250 Msps
+     - one RX beat every 4 cycles, 275 Msps
+   * - setup at SS / hold at FF (sign-off)
+     - +111.6 ps / +13.8 ps
+     - +40.0 ps / +13.8 ps
+   * - worst register-file port (port-slack table)
+     - +177.8 ps
+     - +86.8 ps
+   * - worst interface slack at SS through the model (TX, RX, cleaned)
+     - +337.0, +141.3, +118.4 ps
+     - +286.9, +109.5, +86.5 ps
+   * - power on the workload at TT
+     - 23.13 mW
+     - 24.75 mW
+   * - static IR drop of the block, worse rail
+     - 0.18%
+     - 0.20%
+
+The DFEs on either side run on the same clk_core, so at the grade the top
+gives the block 45% and 65% of the shorter period at its ports, as the
+grade's constraints do. Hold does not depend on the period, so the hold
+figures are the same. The crossings to and from pclk take whole clk_core
+cycles, so at the grade a pclk cycle spans 11 clk_core cycles rather than
+10, and a configuration write reaches the core a cycle or two later in
+clk_core cycles; wait for ``STATE.READY`` after a core reset rather than
+count cycles, at either grade. The locked bench's runs that place a
+configuration write on a given beat are written for 1.0 GHz and are open at
+the grade (README, Open items); the bench on vectors written for 909 ps
+passes them.
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function in a new layout, closed at clk_core
+909 ps, that serves both speed grades (see Speed grades). The outline, the
+pins and their edges, layers and order are those of release 1.2, and
+``make views-compare`` sets the views of both releases side by side, with
+release 1.2's rebuilt from its release commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - LEF abstract
+     - identical, 248 signal pins and two supply pins
+   * - SS and FF timing models
+     - the same 1,188 arcs on the same pins, with other tables; the first
+       table values moved by 203.5 ps at most at SS and 103.0 ps at FF, both
+       at the setup of ``apb_paddr[2]``, which keeps about 5 ns of slack
+   * - Hand-off constraints at 1.0 GHz
+     - the same lines; the port delays moved by 4.97 ps at most at SS (the
+       clk_core latency, 238.37 ps against 233.40 ps) and 1.35 ps at FF
+       (``pclk`` inputs)
+   * - Hand-off constraints of the grade
+     - new, the same lines as those at 1.0 GHz with clk_core at 909 ps and
+       its port delays and crossing bounds from that period
+   * - Port-slack table at 1.0 GHz
+     - the same 15 ports and two staged inserts; the worst port has
+       +177.8 ps (bank 2) on the sign-off parasitics, against +81.3 ps in
+       the rebuilt release 1.2 table on the router's parasitics (+90.0 ps in
+       its signed-off table)
+   * - Port-slack table of the grade
+     - new, every port met, worst +86.8 ps (bank 2)
+
+Take release 1.3's views whole. The clock latency that the hand-off
+constraints state moved by about 5.0 ps at SS and 0.4 ps at FF, inside the
+top's 10 ps, and the RTL adds one cycle inside the adaptation loop only, so
+the ports behave as in release 1.2: two cycles from a receive beat to its
+cleaned beat, one receive beat every four cycles.
 
 Release 1.2
 -----------
@@ -134,11 +239,12 @@ and connect the top's grid to the block's 15 VDD and 15 VSS straps on M9.
 Clocks
 ------
 
-``clk_core`` runs at 1.0 GHz and ``pclk`` at 100 MHz, with no phase relation.
-The port budgets count from the mean clock arrival at the block's registers,
-so balance the top's tree to the block's clock pin with that latency in view.
-The hand-off constraints state the latency that they assume, measured from
-the clock pin with the constraints' BUFx2 driving cell on the router's
+``clk_core`` runs at 1.0 GHz, or at 909 ps at the 1.1 GHz grade, and
+``pclk`` at 100 MHz, with no phase relation. The port budgets count from
+the mean clock arrival at the block's registers, so balance the top's tree
+to the block's clock pin with that latency in view. The hand-off
+constraints of both grades state the latency that they assume, measured
+from the clock pin with the constraints' BUFx2 driving cell on the router's
 parasitics:
 
 .. list-table::
@@ -147,19 +253,23 @@ parasitics:
    * - Corner
      - clk_core
      - pclk
+     - clk_core, release 1.2
    * - SS
+     - 238.37 ps
+     - 127.53 ps
      - 233.40 ps
-     - 130.20 ps
    * - FF
+     - 147.11 ps
+     - 81.73 ps
      - 146.74 ps
-     - 83.08 ps
 
-The sign-off run reports 233.50 and 131.61 ps at SS and 147.06 and 84.44 ps
-at FF on its own parasitics, against 230.28 and 137.34 ps for clk_core in
-release 1.1. Clock skew at the registers is 34.4 ps and the clock slew
-29.8 ps. Most registers sit behind clock gates in release 1.2, and each
-gate has its own tree, so the skew is larger than release 1.1's 17.8 ps,
-and the port registers stay within 30 ps of the mean arrival (22.4 ps).
+The sign-off runs report 239.5 ps at SS and 148.0 ps at FF for clk_core on
+their own parasitics, against 233.5 and 147.1 ps for release 1.2, so the
+latency moved by 6.0 and 0.9 ps, inside the 10 ps that the top's balance
+allows. Clock skew at the registers is 23.4 ps (release 1.2: 34.4 ps), the
+port registers stay within 14.8 ps of the mean arrival (22.4 ps), and the
+clock slew is 29.5 ps. Each SRAM pin lies within 7 ps of the mean of its
+channel flip-flops at both corners.
 
 Timing models
 -------------
@@ -177,9 +287,10 @@ no late derate, so apply your own 5% OCV at the top, as
 13 ps high at ``clean_tvalid``.
 
 ``make liberty-slack`` times each interface through the SS model at the
-two-block top and sets the result beside the block's own port slack:
+two-block top, with each grade's resolved constraints, and sets the result
+beside the block's own port slack:
 
-.. list-table:: Worst setup slack of each interface at SS, functional mode (ps)
+.. list-table:: Worst setup slack of each interface at SS, functional mode, 1.0 GHz (ps)
    :header-rows: 1
 
    * - Interface
@@ -188,51 +299,81 @@ two-block top and sets the result beside the block's own port slack:
      - Block, router's parasitics
      - Block, sign-off's parasitics
      - Sign-off
-   * - TX in (``tx_tdata[5]``)
+   * - TX in (``tx_tdata[25]``)
      - 450
-     - 317.7
-     - 309.3
-     - 309.9
-     - 290.8
-   * - RX in (``rx_tuser[1]``)
+     - 337.0
+     - 322.4
+     - 324.9
+     - 305.1
+   * - RX in (``rx_tuser[0]``)
      - 650
-     - 110.5
-     - 102.3
-     - 104.2
-     - 85.2
+     - 141.3
+     - 126.9
+     - 131.4
+     - 111.6
    * - cleaned RX out (``clean_tvalid``)
      - 650
-     - 93.2
-     - 105.4
-     - 106.8
-     - 125.8
-   * - APB in (``apb_paddr[3]``)
+     - 118.4
+     - 136.8
+     - 133.5
+     - 153.4
+   * - APB in (``apb_paddr[2]``)
      - 4,000
-     - 5,163.7
-     - 5,158.9
-     - 5,174.5
-     - 5,162.5
-   * - APB out (``apb_prdata[1]``)
+     - 4,996.0
+     - 4,990.8
+     - 5,011.8
+     - 5,009.4
+   * - APB out (``apb_prdata[3]``)
      - 4,000
-     - 5,777.8
-     - 5,789.3
+     - 5,763.0
+     - 5,774.4
+     - 5,773.2
      - 5,786.7
-     - 5,799.2
    * - alarm
      - 4,000
-     - 5,808.9
-     - 5,820.3
-     - 5,820.5
-     - 5,833.0
+     - 5,801.6
+     - 5,813.1
+     - 5,812.8
+     - 5,826.3
 
-The sign-off column differs from the others by a further 18.9 ps on
-clk_core and 12.5 ps on pclk, because the sign-off command counts each port
-budget from its reference register's late arrival (252.34 and 142.69 ps)
-rather than from the mean (233.40 and 130.20 ps). With that offset taken
-out, the model and sign-off agree within 13.6 ps (cleaned RX out), and the
-model reads that output the more pessimistic. The block's budgets are
-therefore met by the margin that the sign-off column shows, and the model is
-safe to use at the top.
+.. list-table:: The same at the 1.1 GHz grade, clk_core interfaces (ps); the pclk rows are those of 1.0 GHz
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Model at the top
+     - Block, router's parasitics
+     - Block, sign-off's parasitics
+     - Sign-off
+   * - TX in (``tx_tdata[25]``)
+     - 409.05
+     - 286.9
+     - 272.3
+     - 274.8
+     - 255.0
+   * - RX in (``rx_tuser[0]``)
+     - 590.85
+     - 109.5
+     - 95.1
+     - 99.6
+     - 79.8
+   * - cleaned RX out (``clean_tvalid``)
+     - 590.85
+     - 86.5
+     - 105.0
+     - 101.7
+     - 121.6
+
+The sign-off column differs from the others by a further 19.8 ps on
+clk_core and 13.4 ps on pclk, because the sign-off command counts each port
+budget from its reference register's late arrival (258.18 and 140.96 ps)
+rather than from the mean (238.37 and 127.53 ps). With that offset taken
+out, the model and sign-off agree within 15.2 ps on the clk_core interfaces
+at both grades (the model reads the cleaned output 15.2 ps more pessimistic
+and the TX input 12.1 ps less) and within 26.9 ps on the pclk interfaces,
+which keep about 5 ns. The block's budgets are therefore met by the margin
+that the sign-off column shows, and the model is safe to use at the top
+once the top keeps the 12 ps by which it reads the TX input high.
 
 Resets and modes
 ----------------
@@ -261,13 +402,9 @@ flip-flops are left out.
      - Clock
      - Flip-flops
      - Ports
-   * - 0, 2 and 4
+   * - 0 to 6
      - clk_core
-     - 1,180 each
-     - ``scan_in[n]`` to ``scan_out[n]``
-   * - 1, 3, 5 and 6
-     - clk_core
-     - 1,181 each
+     - 1,191 each
      - ``scan_in[n]`` to ``scan_out[n]``
    * - 7
      - pclk
@@ -275,12 +412,14 @@ flip-flops are left out.
      - ``scan_in[7]`` to ``scan_out[7]``
 
 To shift, hold both resets high, set ``test_mode`` and ``scan_en`` high, run
-both clocks at 10 ns, and clock 1,181 cycles to load or unload every chain.
+both clocks at 10 ns, and clock 1,191 cycles to load or unload every chain.
 Drive ``scan_in`` and sample ``scan_out`` against the rising edge of the
 chain's clock. For a capture cycle, take ``scan_en`` low for one clock with
 ``test_mode`` still high. ``make scan-sim`` shifts a pattern through all
 eight chains of the routed netlist. The shift mode is signed off at 100 MHz
-with 830.7 ps of setup slack at SS and 12.7 ps of hold slack at FF. Test
+with 833.7 ps of setup slack at SS (742.7 ps under the grade's
+configuration, where the one-period bound of the crossings is 909 ps) and
+13.8 ps of hold slack at FF. Test
 mode opens every clock gate, the SRAM gates too, so every gated flip-flop
 shifts.
 
@@ -310,47 +449,55 @@ Power
 -----
 
 On the bench's sustained workload (run ``test=workload``, 29.6 us at one
-receive beat every four cycles), the sign-off run gives 22.66 mW for one
-block at TT, against 38.69 mW for release 1.1.
+receive beat every four cycles at 1.0 GHz, 26.9 us at 909 ps), the sign-off
+runs give 23.13 mW for one block at TT at 1.0 GHz and 24.75 mW at the
+grade, against 22.66 mW for release 1.2 and a goal of 28.0 mW at each.
 
 .. list-table:: Power on the workload at TT (mW)
    :header-rows: 1
 
    * - Group
-     - Release 1.1
      - Release 1.2
+     - Release 1.3, 1.0 GHz
+     - Release 1.3, 909 ps
    * - SRAM macros
-     - 17.34
      - 7.85
+     - 7.85
+     - 7.99
    * - clock tree
-     - 3.85
      - 2.48
+     - 2.56
+     - 2.81
    * - sequential cells
-     - 9.45
      - 5.61
+     - 5.85
+     - 6.42
    * - combinational cells
-     - 8.05
      - 6.72
+     - 6.86
+     - 7.53
    * - total
-     - 38.69
      - 22.66
+     - 23.13
+     - 24.75
 
 The macro group holds more than Liberty's figure: the sign-off command adds
 the 1.5 mW per SRAM that the limits give for the drop analysis, 6.00 mW for
 the four, to the macros' own clock energy and leakage. Each SRAM's Liberty
 charges 1.345 pJ on every clock edge whatever its enable is, so release 1.1
 spent 10.77 mW on the four clock pins. Release 1.2 clocks each macro only in
-its access cycles, two in sixteen on the workload. Leakage is 0.61 mW, and
-cell leakage alone about 0.1 mW at TT. The SRAM figures are estimates,
+its access cycles, two in sixteen on the workload. Leakage is 0.64 mW in
+release 1.3 (0.61 mW in release 1.2), with more SLVT cells (12.2% against
+5.6%). The SRAM figures are estimates,
 because their Liberty is typical only, and the activity comes from a run
 without cell delays, so glitch power is left out. The sign-off command
 reports power at TT only, so leakage at SS was not measured.
 
 The static IR-drop limit of 3% per rail applies to the whole path from the
 bumps to the cells, and the drops of the top's grid and of the block add. The
-block's own drop, fed at its M9 straps with 1.5 mW for each SRAM, is 0.19%
-on the worse rail (1.32 mV), so up to 2.8% of each rail is left for the
-top's grid and bumps.
+block's own drop, fed at its M9 straps with 1.5 mW for each SRAM, is 0.18%
+on the worse rail (1.28 mV) at 1.0 GHz and 0.20% (1.41 mV) at the grade, so
+up to 2.8% of each rail is left for the top's grid and bumps.
 
 Known points
 ------------
@@ -359,7 +506,9 @@ Known points
   estimates.
 - The timing models' clock-to-output arcs are not derated (see Timing models).
 - The ``ID`` register reads version 1 in every release so far, so software
-  cannot tell the releases apart by register. In release 1.2 the version
-  byte comes from tie cells, so a metal-only change can set it.
+  cannot tell the releases or the grades apart by register. Since release
+  1.2 the version byte comes from tie cells, so a metal-only change can set
+  it.
+- Six locked bench runs are open at the grade (see Speed grades).
 - In test mode every slot writes the taps, so adapted estimates are not
   meaningful there.

@@ -46,3 +46,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015_release_1_2,2026-12-21,6b35915,signoff,46.9,0.0,12.7,0,0,11070,final12: make signoff in a fresh clone; SIGNOFF PASS with 30 checks and the record compared; 12 of 12 own steps pass; final DEF and GDS equal to fresh12
 015_release_1_2,2026-12-21,6b35915,signoff,46.9,0.0,12.7,0,0,11070,release run rel12: signoff --release on the build of final12; SIGNOFF PASS with 30 checks and the record; nothing open
 015_release_1_2,2026-12-21,1928e64,signoff,46.9,0.0,12.7,0,0,11070,relcheck12: make signoff in a fresh clone of the release commit; SIGNOFF PASS with the record compared; 12 of 12 own steps pass; layout equal to final12
+016_grade_budget,2026-12-21,53d063a,signoff,-44.1,-2731.0,12.7,0,0,11070,budget12: release 1.2's layout under the grade's configuration at 909 ps (slack sdc clocks constrained exceptions); 200 setup endpoints fail in the lane sum basis products receive path and MAC products
+017_release_1_3,2026-12-21,5fe6fad,signoff,88.5,0.0,14.0,0,0,11218,g1000: first layout closed at 909 ps with the two-cycle lane sum; 1.0 GHz configuration; every check passes but the record; 23.17 mW; 6275 hold buffers; skew 25.0 ps
+017_release_1_3,2026-12-21,5fe6fad,signoff,38.9,0.0,14.0,0,0,11218,g1100: the same layout under the grade's configuration; six locked bench runs fail at 909 ps on crossings timed for 1.0 ns with coverage mutants and gatesim; 24.79 mW
+017_release_1_3,2026-12-21,cf6e0a6,signoff,111.6,0.0,13.8,0,0,11175,r1000: layout with the clock-tree fix; SIGNOFF PASS with 29 checks; 23.13 mW; 5925 hold buffers; skew 23.4 ps; mean arrival 239.5 / 148.0 ps; recorded
+017_release_1_3,2026-12-21,cf6e0a6,signoff,40.0,0.0,13.8,0,0,11175,r1100: the same layout under the grade's configuration; SIGNOFF OPEN on the listed bench coverage mutants and gatesim items only; 24.75 mW; recorded
