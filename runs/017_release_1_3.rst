@@ -104,7 +104,8 @@ Before and after
 
 Release 1.2 is its layout rebuilt from its release commit ``1928e64`` under
 ``build/release12`` (byte for byte that of run ``final12``), with run
-``groups12`` (``--only slack,clocks``) for its timing by group. Release 1.3
+``groups12`` (``--only slack,clocks``) for its timing by group and run
+``size12`` (``--only size``) for its logic-cell count. Release 1.3
 is runs ``r1000`` and ``r1100``. Power comes from the sign-off power report
 on the workload at TT; hold buffers and spare cells are counted in the final
 DEF, and the SLVT share with ``make slvt-share`` (spare cells left out).

@@ -54,8 +54,10 @@ layout of release 1.3, except where a row names another source.
 
 The two cell counts of release 1.2 were 45,941 synthesized cells
 (`synth_cells` of run `fresh12` in `runs/signoff.csv`) and 45,797 logic
-cells (`logic_cells` of the same run, buffers and ties aside); the targets
-table of release 1.2 gave the second under the first's name.
+cells, buffers and ties aside (`logic_cells`, which the size check gave as
+"45797 of the 100000 cells planned" on the same netlist rebuilt from
+release 1.2's commit, run `size12`); the targets table of release 1.2 gave
+the second under the first's name.
 
 At 1.0 GHz the bench (12 runs and one extra test-mode run), coverage (100%
 of lines and branches), mutants (30 of 30, and 19 of 20 in control logic),
