@@ -249,3 +249,57 @@ wrong settings.
 Release 1.2's views were rebuilt without a sign-off run, so its port-slack
 table there is on the router's parasitics (worst +81.3 ps), where its
 signed-off table gave +90.0 ps.
+
+Fresh clone and release runs
+----------------------------
+
+Run ``final13`` is ``make signoff`` in a fresh clone of commit ``d0c25e7``
+with an empty ``build/`` and home folder, in 54 min. It rebuilt the layout
+of runs ``r1000`` and ``r1100`` byte for byte (final DEF, GDS and netlist)
+and rebuilt release 1.2's views from its release commit for
+``views-compare``. The clone stood outside the project's workplace, so its
+sign-off runs found no lock and gave the lock check N/A; the release runs
+below judged it.
+
+::
+
+    == summary of release 1.3
+    signoff-run            passed   1063 s
+    signoff-run-1100mhz    FAILED   1067 s
+    grade-bench            passed     11 s
+    grade-bench-fails      passed      2 s
+    scan-sim               passed     19 s
+    xprop-sim              passed     31 s
+    slvt-share             passed      2 s
+    port-slack-view        passed      8 s
+    check-floorplan        passed     31 s
+    views-check            passed    107 s
+    liberty-slack          passed    112 s
+    placement-table        passed      6 s
+    worst-paths            passed    324 s
+    views-compare          passed    235 s
+    views-compare-fails    passed      6 s
+    SIGNOFF PASS tuba_tlc: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN tuba_tlc_1100mhz (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+        not applicable: lock, antenna, rebuilt, levels, faults
+    14 passed, 1 failed
+
+The one failed step is the grade's sign-off, whose verdict is OPEN on the
+listed bench items (see The grade's bench); its figures equal those of run
+``r1100``. ``make ci`` passed in a fresh clone of commit ``82aa67d`` with an
+empty home folder: 19 passed, 0 failed, in 13 min 12 s.
+
+The release runs judged the build of ``final13`` from a checkout of commit
+``3014c17`` (which differs from ``d0c25e7`` in the documents only) beside
+the lock, four threads each, side by side:
+
+::
+
+    rel13:  SIGNOFF PASS tuba_tlc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    rel13g: SIGNOFF FAIL tuba_tlc_1100mhz (not signed off): 26 passed; failed: bench, coverage, mutants,
+            gatesim; not applicable: antenna, rebuilt, levels, faults
+
+At a release nothing may be open, so the grade's listed items fail there;
+its lock and record checks passed with the other 24. Release 1.3 is thus
+signed off at 1.0 GHz, and at the grade every check passes but the locked
+bench's six crossing runs and the three checks that rest on them.

@@ -51,3 +51,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017_release_1_3,2026-12-21,5fe6fad,signoff,38.9,0.0,14.0,0,0,11218,g1100: the same layout under the grade's configuration; six locked bench runs fail at 909 ps on crossings timed for 1.0 ns with coverage mutants and gatesim; 24.79 mW
 017_release_1_3,2026-12-21,cf6e0a6,signoff,111.6,0.0,13.8,0,0,11175,r1000: layout with the clock-tree fix; SIGNOFF PASS with 29 checks; 23.13 mW; 5925 hold buffers; skew 23.4 ps; mean arrival 239.5 / 148.0 ps; recorded
 017_release_1_3,2026-12-21,cf6e0a6,signoff,40.0,0.0,13.8,0,0,11175,r1100: the same layout under the grade's configuration; SIGNOFF OPEN on the listed bench coverage mutants and gatesim items only; 24.75 mW; recorded
+017_release_1_3,2026-12-21,d0c25e7,signoff,111.6,0.0,13.8,0,0,11175,final13: make signoff in a fresh clone; 1.0 GHz SIGNOFF PASS with the record compared; the grade SIGNOFF OPEN on the listed bench items; 14 of 15 own steps pass (the grade's sign-off step fails on its verdict); layout equal to r1000
+017_release_1_3,2026-12-21,3014c17,signoff,111.6,0.0,13.8,0,0,11175,release run rel13: signoff --release at 1.0 GHz on the build of final13; SIGNOFF PASS with 30 checks and the record; nothing open
+017_release_1_3,2026-12-21,3014c17,signoff,40.0,0.0,13.8,0,0,11175,release run rel13g: signoff --release at the grade on the build of final13; SIGNOFF FAIL on bench coverage mutants and gatesim (the listed items); 26 checks pass with the lock and the record

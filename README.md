@@ -12,25 +12,33 @@ Each SRAM and most registers are clocked only in the cycles that use them.
 
 <img src="doc/layout.png" alt="Routed layout" width="400">
 
-**Status of release 1.3: SIGNOFF PASS at 1.0 GHz, SIGNOFF OPEN at the
-1.1 GHz grade.** Runs `r1000` and `r1100` judged the layout of commit
-`cf6e0a6` under each configuration. At 1.0 GHz the sign-off command gave
-SIGNOFF PASS with 29 checks, +111.6 ps of setup at SS and 23.13 mW on the
-workload. At 909 ps every check of the layout, timing, power and
-constraints passed (+40.0 ps of setup, 24.75 mW), and the verdict is OPEN
-only because six of the twelve locked bench runs, which time the crossings
-of a configuration set or a reset for clk_core at 1.0 ns, fail at 909 ps on
-the cleaned beats after such a crossing, with coverage, mutants and the
-netlist runs that need them. Those items are listed in `signoff/pending`,
-and `make grade-bench` stands in: the locked testbench passes all twelve
-runs at 909 ps on vectors that the project's generator writes for that
-period. The release run of the grade therefore cannot pass. Figures are in
-`runs/signoff.csv` and [runs/017_release_1_3.rst](runs/017_release_1_3.rst).
+**Status of release 1.3: SIGNOFF PASS at 1.0 GHz, not signed off at the
+1.1 GHz grade.** Run `final13`, `make signoff` in a fresh clone of commit
+`d0c25e7` with an empty `build/` and home folder (54 min), rebuilt the
+layout of runs `r1000` and `r1100` byte for byte. At 1.0 GHz it gave
+SIGNOFF PASS with the record compared, +111.6 ps of setup at SS and
+23.13 mW on the workload, and the release run `rel13` passed `signoff run
+--release` on that build with 30 checks and nothing open. At 909 ps every
+check of the layout, timing, power and constraints passes (+40.0 ps of
+setup, 24.75 mW, 275 Msps), and the verdict is SIGNOFF OPEN only because six
+of the twelve locked bench runs, which time the crossings of a configuration
+set or a reset for clk_core at 1.0 ns, fail at 909 ps on the cleaned beats
+after such a crossing, with coverage, mutants and the netlist runs that need
+them. Those items are listed in `signoff/pending`, and `make grade-bench`
+stands in: the locked testbench passes all twelve runs at 909 ps on vectors
+that the project's generator writes for that period. The grade's release run
+`rel13g` failed on those items alone (26 checks passed, the lock and the
+record among them). 14 of the 15 steps of `make signoff` passed; the one
+that failed is the grade's sign-off, on that verdict. `make ci` passed in a
+fresh clone of commit `82aa67d` with an empty home folder: 19 passed, 0
+failed, in 13 min 12 s. Figures are in `runs/signoff.csv` and
+[runs/017_release_1_3.rst](runs/017_release_1_3.rst).
 
 ## Targets
 
 Figures come from runs `r1000` (1.0 GHz) and `r1100` (909 ps) on the one
-layout of release 1.3, except where a row names another source.
+layout of release 1.3, whose figures run `final13` repeated, except where a
+row names another source.
 
 | Target | Limit | 1.0 GHz | 1.1 GHz grade (909 ps) | Source |
 |---|---|---|---|---|
@@ -142,14 +150,18 @@ layout and run 017 the before-and-after table; the specification's Slot
 schedule, Budgets, Clocking and power and Releases sections give the design,
 and the design review the rows G1 to G5, S1 to S9 and C1 to C11.
 
+Release 1.3 is the commit whose message begins "Release 1.3". Its design
+files are those of commit `d0c25e7`, which run `final13` signed off, and the
+RTL is frozen at `5fe6fad`.
+
 Closed for release 1.3: at 1.0 GHz every target of the specification, the
-power goal and every check of the sign-off command (run `r1000`); at the
-grade, every check of the layout, timing, power, constraints and clocks,
+power goal and every check of the sign-off command (runs `r1000`, `final13`
+and the release run `rel13`); at the grade, every check of the layout, timing, power, constraints and clocks,
 setup at SS, hold at FF, the port budgets, 275 Msps, 24.75 mW and the
 port-slack table (run `r1100`). Open: the grade's six locked bench runs
 that cross a configuration or a reset, with the coverage, mutants and
 netlist runs that need them, so the grade's verdict is SIGNOFF OPEN and its
-release run cannot pass (see Open items).
+release run `rel13g` failed on them (see Open items).
 
 ## Earlier releases
 
@@ -183,7 +195,7 @@ These points are known and left as they are:
 
 | Item | State |
 |---|---|
-| Grade's release run | `signoff run --release` of the grade cannot pass while the items above are open |
+| Grade's release run | `signoff run --release` of the grade fails while the items above are open (run `rel13g`) |
 | Clock latency | the mean arrival is 239.5 ps at SS and 148.0 ps at FF, 6.0 and 0.9 ps above release 1.2's, inside the 10 ps that the top's balance allows; the flow's final stage report reads 256.8 and 136.2 ps on its own parasitics, against 252.5 and 135.3 ps on release 1.2's layout |
 | SRAM gate sizing | the SRAM gates and their pin buffers are sized on placement estimates before the leaves are resized and the layout is routed; the routed pins sit -6.7 to +2.0 ps from their channel flip-flops, and a later layout must be read again (review row C2) |
 | Tree settings | tree settings that differ only slightly moved setup by up to 20 ps and the hold buffers by up to 600 between runs, so part of the gain of the leaf sizing and the gate moves lies inside that spread |
