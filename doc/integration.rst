@@ -186,19 +186,20 @@ views-compare`` sets the views of both releases side by side:
        and the largest change is at the MAC read of bank 2, which keeps
        over 300 ps
 
-Take release 1.2's views whole. The clock latency that the hand-off
-constraints state moved by about 4.5 ps at SS and 10.5 ps at FF, so check
-the top's balance against the new figures under Clocks.
+Release 1.2's views were to be taken whole; against release 1.1 the clock
+latency that its hand-off constraints state moved by about 4.5 ps at SS and
+10.5 ps at FF.
 
 Pins
 ----
 
 Keep the block's edges as the pin table gives them. The receive DFE should sit
 against the west edge, because the RX budget leaves only 320 ps inside the
-block, and the transmit DFE should drive the north edge. Positions are
-measured along the edge from the die's lower left corner, in the routed DEF of
-release 1.0's closure run ``clean1``. Release 1.2's LEF abstract is identical
-to release 1.1's, so the positions hold.
+block at 1.0 GHz (288.15 ps at the grade), and the transmit DFE should
+drive the north edge. Positions are measured along the edge from the die's
+lower left corner, in the routed DEF of release 1.0's closure run
+``clean1``. The LEF abstracts of releases 1.2 and 1.3 are identical to
+release 1.1's, so the positions hold.
 
 .. list-table::
    :header-rows: 1

@@ -303,3 +303,20 @@ At a release nothing may be open, so the grade's listed items fail there;
 its lock and record checks passed with the other 24. Release 1.3 is thus
 signed off at 1.0 GHz, and at the grade every check passes but the locked
 bench's six crossing runs and the three checks that rest on them.
+
+Run ``relcheck13`` is ``make signoff`` in a fresh clone of the release
+commit ``e85971e`` beside the lock, with an empty ``build/`` and home
+folder, in 53 min. It rebuilt the same layout byte for byte (final DEF, GDS
+and netlist) and gave the same verdicts, now with the lock judged:
+
+::
+
+    SIGNOFF PASS tuba_tlc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN tuba_tlc_1100mhz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+        not applicable: antenna, rebuilt, levels, faults
+    14 passed, 1 failed
+
+with every own step passed and the grade's sign-off step failed on its
+verdict, as in ``final13``. ``make ci`` passed in a fresh clone of the
+release commit with an empty home folder: 19 passed, 0 failed, in
+15 min 15 s, beside ``relcheck13`` on the same machine.

@@ -54,3 +54,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017_release_1_3,2026-12-21,d0c25e7,signoff,111.6,0.0,13.8,0,0,11175,final13: make signoff in a fresh clone; 1.0 GHz SIGNOFF PASS with the record compared; the grade SIGNOFF OPEN on the listed bench items; 14 of 15 own steps pass (the grade's sign-off step fails on its verdict); layout equal to r1000
 017_release_1_3,2026-12-21,3014c17,signoff,111.6,0.0,13.8,0,0,11175,release run rel13: signoff --release at 1.0 GHz on the build of final13; SIGNOFF PASS with 30 checks and the record; nothing open
 017_release_1_3,2026-12-21,3014c17,signoff,40.0,0.0,13.8,0,0,11175,release run rel13g: signoff --release at the grade on the build of final13; SIGNOFF FAIL on bench coverage mutants and gatesim (the listed items); 26 checks pass with the lock and the record
+017_release_1_3,2026-12-21,e85971e,signoff,111.6,0.0,13.8,0,0,11175,relcheck13: make signoff in a fresh clone of the release commit beside the lock; 1.0 GHz SIGNOFF PASS with 30 checks; the grade SIGNOFF OPEN on the listed bench items; 14 of 15 own steps pass; layout equal to final13

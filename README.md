@@ -31,7 +31,11 @@ that the project's generator writes for that period. The grade's release run
 record among them). 14 of the 15 steps of `make signoff` passed; the one
 that failed is the grade's sign-off, on that verdict. `make ci` passed in a
 fresh clone of commit `82aa67d` with an empty home folder: 19 passed, 0
-failed, in 13 min 12 s. Figures are in `runs/signoff.csv` and
+failed, in 13 min 12 s. `make signoff` in a fresh clone of the release
+commit `e85971e` beside the lock (run `relcheck13`, 53 min) rebuilt the same
+layout byte for byte with the same verdicts, SIGNOFF PASS with 30 checks at
+1.0 GHz, and `make ci` in a fresh clone of it passed 19 of 19 in 15 min
+15 s. Figures are in `runs/signoff.csv` and
 [runs/017_release_1_3.rst](runs/017_release_1_3.rst).
 
 ## Targets
