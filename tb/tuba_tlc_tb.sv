@@ -1,5 +1,5 @@
 // Tuba-TLC top-level testbench
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module tuba_tlc_tb;
 
@@ -217,16 +217,22 @@ module tuba_tlc_tb;
   task automatic load_vectors();
     string path;
     int file;
+    int period_ps;
     int previous_cycle;
     int core_resets;
     int bank_resets;
     int end_count;
     logic [7:0] kind;
 
-    path = {"tests/cases/", test_name, ".hex"};
-    file = $fopen(path, "r");
+    // Each clk_core period has vectors of its own: 1.0 ns in tests/cases, others in tests/cases/clk_core_<ps>ps.
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    path = (period_ps == 1000) ? "tests/cases/" : $sformatf("tests/cases/clk_core_%0dps/", period_ps);
+    path = {path, test_name, ".hex"};
+    file = 0;
+    if (period_ns * 1000.0 - period_ps < 1.0e-6 && period_ps - period_ns * 1000.0 < 1.0e-6)
+      file = $fopen(path, "r");
     if (file == 0) begin
-      finish_run({"cannot open ", path});
+      finish_run($sformatf("no vectors for a clk_core period of %0.4f ns: cannot open %s", period_ns, path));
       return;
     end
     $fclose(file);

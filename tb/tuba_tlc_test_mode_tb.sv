@@ -1,5 +1,5 @@
 // Tuba-TLC test mode testbench
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module tuba_tlc_test_mode_tb;
 
