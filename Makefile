@@ -247,7 +247,7 @@ timing-groups:
 # counts as passed, and the target fails if any step did.
 # Both grades' configurations judge the one layout, each in a run of its own.
 SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_STEPS := signoff-run signoff-run-1100mhz grade-bench grade-bench-fails scan-sim xprop-sim slvt-share port-slack-view check-floorplan \
+SIGNOFF_STEPS := signoff-run signoff-run-1100mhz vectors-current bench-period-fails scan-sim xprop-sim slvt-share port-slack-view check-floorplan \
 	views-check liberty-slack placement-table worst-paths views-compare views-compare-fails
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(foreach grade,$(GRADES),$(LOGS)/signoff_$(grade).log)
@@ -284,7 +284,7 @@ endef
 signoff: signoff-release
 
 signoff-release: views
-	@$(call run_steps,$(SIGNOFF_STEPS),$(ROUTED_LAYOUT),release 1.3,$(SIGNOFF_LOGS))
+	@$(call run_steps,$(SIGNOFF_STEPS),$(ROUTED_LAYOUT),release 1.3.1,$(SIGNOFF_LOGS))
 
 # Picture of the placed layout
 picture: $(BUILD)/layout.png

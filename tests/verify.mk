@@ -5,7 +5,7 @@ VERIFY_TIME_LIMIT := 600
 FAKERAM_MODEL := tb/models/fakeram_256x64.v
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails verify-netlist bench-test-mode-fails grade-bench grade-bench-fails
+.PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails verify-netlist bench-test-mode-fails vectors-current bench-period-fails
 
 # Netlist under test
 # The routed netlist is taken once the flow has written it. Until then the
@@ -146,43 +146,53 @@ bench-test-mode-fails: $(TIE_MODELS)
 		echo "bench-test-mode-fails: FAIL, the run failed for another reason"; exit 1; fi; \
 	echo "bench-test-mode-fails: PASS, the test_mode run failed without the bypass"
 
-# Testbench at the 1.1 GHz grade
-# The locked vectors place every crossing for a 1.0 ns clk_core, so the grade
-# runs the locked testbench on vectors that the generator writes for its own
-# period. Each run starts in GRADE_DIR, where tests/cases holds those vectors.
-GRADE_DIR := build/grade_bench
-GRADE_PERIOD_NS ?= $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design_1100mhz.json"))["clocks"] if c["port"] == "clk_core"))')
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a[6:] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
-BENCH_JOBS ?= 4
+# Vectors of each clk_core period
+# The testbench reads the vectors of its run's period, tests/cases at 1.0 ns
+# and tests/cases/clk_core_909ps at the 1.1 GHz grade, both written by
+# model/gen_vectors.py. The generator must give the committed files byte for
+# byte at both periods.
+VECTOR_DIR := $(VERIFY_DIR)/vectors
+VECTOR_SETS := 1.0:tests/cases 0.909:tests/cases/clk_core_909ps
+
+vectors-current:
+	@status=0; \
+	for set in $(VECTOR_SETS); do \
+		period=$${set%%:*}; folder=$${set#*:}; out=$(VECTOR_DIR)/$$period; \
+		rm -rf $$out; mkdir -p $$out; \
+		if ! python3 model/gen_vectors.py --core-period $$period --output $$out > $$out.log 2>&1; then \
+			tail -3 $$out.log; echo "vectors-current: FAIL, the generator stopped at $$period ns"; status=1; continue; fi; \
+		written=$$(cd $$out && ls *.hex); committed=$$(cd $$folder && ls *.hex); \
+		if [ -z "$$written" ] || [ "$$written" != "$$committed" ]; then \
+			echo "vectors-current: FAIL, $$folder holds other files than the generator writes at $$period ns"; status=1; continue; fi; \
+		changed=$$(for file in $$written; do cmp -s $$out/$$file $$folder/$$file || echo $$file; done); \
+		if [ -n "$$changed" ]; then \
+			echo "vectors-current: FAIL, at $$period ns the generator writes other files than $$folder holds:" $$changed; status=1; \
+		else echo "vectors-current: $$(echo $$written | wc -w) files in $$folder are the generator's at $$period ns"; fi; \
+	done; \
+	exit $$status
+
+# The testbench must fail a run whose period has no vectors, and a run at 909 ps
+# given the 1.0 ns vectors. The second runs in a folder whose
+# tests/cases/clk_core_909ps holds the 1.0 ns files.
+PERIOD_DIR := $(VERIFY_DIR)/bench_periods
 BENCH_FILES = $(RTL) tb/models/ICGx1_ASAP7_75t_L.v $(TIE_MODELS) $(FAKERAM_MODEL) tb/tuba_tlc_tb.sv
 
-$(GRADE_DIR)/files.f: $(TIE_MODELS) FORCE
-	@mkdir -p $(dir $@)
-	@printf '%s\n' $(abspath $(BENCH_FILES)) > $@
-
-grade-bench: $(GRADE_DIR)/files.f
-	@if [ -z "$(GRADE_PERIOD_NS)" ] || [ -z "$(BENCH_RUNS)" ]; then \
-		echo "grade-bench: FAIL, no clk_core period or no bench runs read"; exit 1; fi; \
-	echo "vectors at clk_core $(GRADE_PERIOD_NS) ns in $(GRADE_DIR)/tests/cases"; \
-	rm -rf $(GRADE_DIR)/tests; \
-	python3 model/gen_vectors.py --core-period $(GRADE_PERIOD_NS) --output $(GRADE_DIR)/tests/cases \
-		> $(GRADE_DIR)/vectors.log 2>&1 || { tail -5 $(GRADE_DIR)/vectors.log; echo "grade-bench: FAIL, no vectors"; exit 1; }; \
-	grep -v '^ ' $(GRADE_DIR)/vectors.log | tail -1; \
-	if JOBS=$(BENCH_JOBS) TIME_LIMIT=$(VERIFY_TIME_LIMIT) \
-		SIMULATE="$(call SIMULATE,$(abspath $(GRADE_DIR)/files.f),tuba_tlc_tb,)" \
-		bash tests/bench_runs.sh $(GRADE_DIR) $(GRADE_PERIOD_NS) $(GRADE_DIR)/logs $(BENCH_RUNS); then \
-		echo "grade-bench: PASS, every run passed at +period_ns=$(GRADE_PERIOD_NS) on the grade's vectors"; \
-	else echo "grade-bench: FAIL"; exit 1; fi
-
-# The config run on the locked vectors must fail at the grade's period.
-grade-bench-fails: $(GRADE_DIR)/files.f
-	@if [ -z "$(GRADE_PERIOD_NS)" ]; then echo "grade-bench-fails: FAIL, no clk_core period read"; exit 1; fi; \
-	echo "config run on the locked vectors at +period_ns=$(GRADE_PERIOD_NS), which must fail"; \
-	log=$(GRADE_DIR)/locked_config.log; \
-	timeout $(VERIFY_TIME_LIMIT) $(call SIMULATE,$(GRADE_DIR)/files.f,tuba_tlc_tb,+test=config +period_ns=$(GRADE_PERIOD_NS)) \
-		> $$log 2>&1; status=$$?; \
+bench-period-fails: $(TIE_MODELS)
+	@rm -rf $(PERIOD_DIR); mkdir -p $(PERIOD_DIR)/tests/cases/clk_core_909ps; \
+	printf '%s\n' $(abspath $(BENCH_FILES)) > $(PERIOD_DIR)/files.f; \
+	cp tests/cases/*.hex $(PERIOD_DIR)/tests/cases/clk_core_909ps/; \
+	status=0; \
+	log=$(PERIOD_DIR)/no_vectors.log; \
+	echo "config run at +period_ns=0.95, which has no vectors"; \
+	timeout $(VERIFY_TIME_LIMIT) $(call SIMULATE,$(PERIOD_DIR)/files.f,tuba_tlc_tb,+test=config +period_ns=0.95) > $$log 2>&1; \
+	grep -m 2 "^ERROR" $$log; \
+	if grep -q "^BENCH PASS" $$log || ! grep -q "^BENCH FAIL" $$log || ! grep -q "no vectors for a clk_core period of 0.9500 ns" $$log; then \
+		echo "bench-period-fails: FAIL, the run at a period with no vectors did not fail on their absence"; status=1; fi; \
+	log=$(PERIOD_DIR)/other_vectors.log; \
+	echo "config run at +period_ns=0.909 on the 1.0 ns vectors"; \
+	(cd $(PERIOD_DIR) && timeout $(VERIFY_TIME_LIMIT) $(call SIMULATE,files.f,tuba_tlc_tb,+test=config +period_ns=0.909)) > $$log 2>&1; \
 	grep -m 4 "^ERROR" $$log; \
-	if [ $$status -eq 124 ]; then echo "grade-bench-fails: FAIL, the run ran out of time"; exit 1; fi; \
-	if grep -q "^BENCH PASS" $$log || ! grep -q "^BENCH FAIL" $$log; then \
-		echo "grade-bench-fails: FAIL, the run did not fail"; exit 1; fi; \
-	echo "grade-bench-fails: PASS, the config run failed on the locked vectors"
+	if grep -q "^BENCH PASS" $$log || ! grep -q "^BENCH FAIL" $$log || grep -q "no vectors for a clk_core period" $$log; then \
+		echo "bench-period-fails: FAIL, the run at 909 ps on the 1.0 ns vectors did not fail on their checks"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "bench-period-fails: PASS, both runs failed"; fi; \
+	exit $$status
