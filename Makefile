@@ -36,7 +36,7 @@ export REPORTS_DIR := $(BUILD)/reports
 export NETLIST
 
 .PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-release signoff-run signoff-timing picture failing-groups timing-groups \
-	check-floorplan check-floorplan-fails early FORCE
+	check-floorplan check-floorplan-fails early hold-buffer-table FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -248,7 +248,7 @@ timing-groups:
 # Both grades' configurations judge the one layout, each in a run of its own.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_STEPS := signoff-run signoff-run-1100mhz vectors-current bench-period-fails scan-sim xprop-sim slvt-share port-slack-view check-floorplan \
-	views-check liberty-slack placement-table worst-paths views-compare views-compare-fails
+	views-check liberty-slack placement-table hold-buffer-table worst-paths views-compare views-compare-fails
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(foreach grade,$(GRADES),$(LOGS)/signoff_$(grade).log)
 ROUTED_LAYOUT := VERIFY_NETLIST=$(BUILD)/final.v FLOORPLAN_PLACED_DEF=$(BUILD)/final.def SHARE_DEF=$(BUILD)/final.def
@@ -300,6 +300,16 @@ doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
 	@PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/layout_doc.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		$(VIEWER) flow/picture.tcl > $(LOGS)/picture_doc.log 2>&1 || { tail -20 $(LOGS)/picture_doc.log; exit 1; }
 	@convert $(BUILD)/layout_doc.png -colors 64 PNG8:$@
+
+# Hold buffers of the routed layout by the pin that they serve and by timing group
+HOLD_DEF ?= $(BUILD)/final.def
+
+hold-buffer-table: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/hold_buffers
+	@HOLD_DEF=$(HOLD_DEF) HOLD_OUT=$(BUILD)/hold_buffers/chains.tsv $(VIEWER) scripts/hold_buffers.tcl \
+		> $(LOGS)/hold_buffers.log 2>&1 || { tail -20 $(LOGS)/hold_buffers.log; exit 1; }
+	@python3 scripts/hold_buffer_table.py $(BUILD)/hold_buffers/chains.tsv | tee $(BUILD)/hold_buffers/table.txt; \
+		exit $${PIPESTATUS[0]}
 
 # Floorplan and scan targets
 FLOORPLAN_PLACED_DEF ?= $(BUILD)/7_detail_place.def
