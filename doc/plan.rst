@@ -472,14 +472,31 @@ Nominal latencies
 With clocks whose edges never coincide, a configuration write that completes
 at pclk edge P is sent at pclk edge P + 1 (or once an open transfer is
 acknowledged), and the core copies it at the third clk_core edge after that.
-A receive beat captured at that edge or later applies it. After the core end
-of the handshake leaves reset, the first set arrives 21 to 30 clk_core cycles
-later, which is the 23rd to 33rd clk_core edge after ``rst_core_n`` rises,
-depending on the phase of the two clocks. These counts are for clk_core at
-1.0 GHz, where a pclk period is ten clk_core cycles. At the 1.1 GHz grade a
-pclk period is 11 clk_core cycles, so the part of each window that counts
-pclk edges grows by a tenth; the figures at 909 ps were scaled, not
-simulated. Real clocks can move each crossing by one cycle of the receiving
+A receive beat captured at that edge or later applies it. After
+``rst_core_n`` rises, the core end of the handshake leaves reset at the
+second clk_core edge, and the first set arrives some cycles later, depending
+on the phase of the two clocks:
+
+=================  ==================  ======================  =======================
+clk_core period    pclk period in      cycles after the core   clk_core edge after
+                   clk_core cycles     end leaves reset        ``rst_core_n`` rises
+=================  ==================  ======================  =======================
+1.0 ns (1.0 GHz)   10                  21 to 31 (21 to 30)     23rd to 33rd
+                                                               (23rd to 32nd)
+909 ps (grade)     11.001              23 to 34 (23 to 34)     25th to 36th
+                                                               (25th to 36th)
+=================  ==================  ======================  =======================
+
+The figures come from the crossing timing of the vector generator, whose
+latencies are calibrated against the RTL, for ``rst_core_n`` rising at any
+phase of the two clocks; those in brackets are for a rise at a falling
+clk_core edge, as the bench drives it. ``model/crossing_figures.py`` prints
+them. The bench's vectors of each period are written with the same timing
+and place no receive beat near a predicted copy (from two cycles before a
+set's copy to the copy, and from three cycles before to one after the first
+copy after a core reset), so a passing run bounds each crossing to that
+margin rather than fixing its edge. Real clocks
+can move each crossing by one cycle of the receiving
 clock, which is why the apply point is reported, and a top should wait for
 the ready bit rather than count cycles.
 
