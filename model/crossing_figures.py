@@ -1,9 +1,4 @@
-# Crossing figures of the specification's Nominal latencies section
-# They come from the crossing timing of the vector generator, whose latencies
-# are calibrated against the RTL: the resend of the configuration set after a
-# core reset, and the copy of a written set, for each clk_core period given.
-# rst_core_n rises either at any moment (a grid of phases) or, as the bench
-# drives it, at a falling clk_core edge.
+# Crossing figures at each clk_core period
 
 import argparse
 import os
@@ -13,16 +8,15 @@ from fractions import Fraction
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_vectors as timing  # noqa: E402
 
+# Take the crossing timing of the vector generator, whose latencies are calibrated against the RTL.
+# rst_core_n rises either at any phase on a grid or, as the bench drives it, at a falling clk_core edge.
 SPAN_NS = 10000         # rise times over this span cover every phase of the two clocks (9.09 us at 909 ps)
 STEPS_PER_NS = 23       # a grid of rise times that meets no rising edge of either clock
 
 
 def resend_after_reset(rise):
-    """clk_core edges from a rise of rst_core_n at time rise to the copy of the resent set
-
-    Returns the copy's count among the edges after the rise, and its count of
-    cycles after the core end of the handshake leaves reset, which is at the
-    second edge after the rise."""
+    """the copy of the set resent after rst_core_n rises: its count among the clk_core edges after
+    the rise, and its cycles after the core end leaves reset at the second edge"""
     send = timing.pclk_edge_after(rise) + timing.FUNCTIONAL.resend
     copy = timing.take_edge(send)
     first = timing.core_edge_after(rise)

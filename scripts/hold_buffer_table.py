@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-# Hold buffers by the pin that they serve and by timing group
-# Reads the lines that scripts/hold_buffers.tcl writes from a DEF. A buffer
-# serves the pins that its chain reaches past the last hold buffer and any
-# inverters and buffers after it. Its timing group is that of the path from
-# the chain's driver to the first such pin, by the groups of
-# scripts/failing_groups.py, with the driver standing for the startpoint.
+# Hold buffer table
 import argparse
 import os
 import sys
@@ -73,6 +68,7 @@ def main():
                     print("FAIL  hold buffer table: line %d of %s has an unreadable sink %r" % (number, args.chains, word))
                     return 1
                 sinks.append((parts[0], parts[1], parts[2] == "1"))
+            # Group by the first sink, with the chain's driver standing for the startpoint
             kind = kind_of(sinks)
             key, _ = group_of(endpoint_of(sinks), driver.replace("\\", ""))
             row = table.setdefault(key, {k: 0 for k, _ in KINDS})

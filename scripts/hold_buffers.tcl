@@ -1,9 +1,4 @@
-# Hold buffers of a layout and the pins that they serve
-# Writes one line for each hold buffer: its name, the pin that drives the
-# chain of hold buffers it stands in, and each pin that the chain reaches
-# past its last hold buffer and any inverters and buffers after it, with the
-# pin's master and whether the master is a macro.
-# scripts/hold_buffer_table.py makes the table from it.
+# Hold buffers and the pins that they serve
 
 source flow/settings.tcl
 set def_file $::env(HOLD_DEF)
@@ -91,6 +86,8 @@ proc chain_driver {inst} {
     }
 }
 
+# Write each buffer, its chain's driver and the pins past the chain
+# A line holds the buffer, its master, the driver and each sink as pin,master,is-a-macro.
 set out [open $out_file w]
 set count 0
 foreach inst [$block getInsts] {
