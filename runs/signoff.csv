@@ -27,7 +27,7 @@ tuba_tlc_1100mhz,exceptions,12
 tuba_tlc_1100mhz,hold_slack_ns,0.013811
 tuba_tlc_1100mhz,max_delays_ns,0.909
 tuba_tlc_1100mhz,period_ns,0.909
-tuba_tlc_1100mhz,power_mw,24.7466
+tuba_tlc_1100mhz,power_mw,24.7349
 tuba_tlc_1100mhz,rx_msps,275.028
 tuba_tlc_1100mhz,setup_slack_ns,0.040008
 tuba_tlc_1100mhz,synth_cells,47891
