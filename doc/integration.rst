@@ -99,7 +99,7 @@ and port-slack table of the grade that the chip runs:
      - +286.9, +109.5, +86.5 ps
    * - power on the workload at TT
      - 23.13 mW
-     - 24.75 mW
+     - 24.73 mW
    * - static IR drop of the block, worse rail
      - 0.18%
      - 0.20%
@@ -109,12 +109,25 @@ gives the block 45% and 65% of the shorter period at its ports, as the
 grade's constraints do. Hold does not depend on the period, so the hold
 figures are the same. The crossings to and from pclk take whole clk_core
 cycles, so at the grade a pclk cycle spans 11 clk_core cycles rather than
-10, and a configuration write reaches the core a cycle or two later in
-clk_core cycles; wait for ``STATE.READY`` after a core reset rather than
-count cycles, at either grade. The locked bench's runs that place a
-configuration write on a given beat are written for 1.0 GHz and are open at
-the grade (README, Open items); the bench on vectors written for 909 ps
-passes them.
+10. The first configuration set after a core reset then reaches the core 23
+to 34 clk_core cycles after the core end of the handshake leaves reset,
+against 21 to 31 at 1.0 GHz (specification, Nominal latencies), and a
+configuration write a cycle or two later in clk_core cycles. Wait for
+``STATE.READY`` after a core reset rather than count cycles, at either
+grade. Since release 1.3.1 the bench runs each grade at its own period on
+vectors written for that period, and every run passes at both.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3's layout, views and RTL byte for byte, signed
+off at both grades. Only the testbench and its vectors changed: the bench
+runs clk_core at exactly the period of its run and reads the vectors
+written for that period (``tests/cases`` at 1.0 ns,
+``tests/cases/clk_core_909ps`` at 909 ps). The power figure of the grade is
+24.73 mW on the 909 ps workload, against 24.75 mW on release 1.3's vectors,
+which ran at 910 ps. Nothing at the block's ports changed, so a top that
+took release 1.3's views needs no change.
 
 Release 1.3
 -----------
@@ -510,6 +523,29 @@ Known points
   cannot tell the releases or the grades apart by register. Since release
   1.2 the version byte comes from tie cells, so a metal-only change can set
   it.
-- Six locked bench runs are open at the grade (see Speed grades).
+- In control logic the bench catches 18 of the 20 drawn mutants and the
+  test-mode bench one more. For the survivor, ``u_sequencer.partial_valid``
+  stuck at 1, a formal check of the sequencer and rx path proved that no
+  valid cleaned beat changes in functional mode. It shows in
+  ``clean_tdata`` while ``clean_tvalid`` is low and, in test mode, in the
+  adapted estimates, where the bench has no reference (run 018).
+- The SRAM gates and their pin buffers are sized on placement estimates
+  before the leaves are resized and the layout is routed (review row C2).
+  Tree settings that differ only slightly moved setup by up to 20 ps and the
+  hold buffers by up to 600 between runs.
+- Spare cells are 780 in 60 groups at release 1.2's rule, because the larger
+  netlist fills four more tiles than release 1.2's 728 in 56.
+- No power recovery by slack was run after closure; both grades meet the
+  power goal without it. 5,067 of the 5,925 hold buffers sit on scan inputs
+  (run 018).
+- Every clock gate's test enable is ``test_mode``, so no scan capture
+  exercises a functional enable (review row Q5).
+- In the four-state reset simulation ``scan_out`` in test mode is checked
+  after a scan load rather than right after reset, because the last
+  flip-flop of a chain holds data that no reset clears.
+- If a transmit stream stops while its receive stream runs on for about
+  65,000 beats, the history distance wraps below 258 and old words are read
+  without a new flag. The flag was set before, and the antenna needs a
+  re-anchor (review row E4).
 - In test mode every slot writes the taps, so adapted estimates are not
   meaningful there.

@@ -55,3 +55,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017_release_1_3,2026-12-21,3014c17,signoff,111.6,0.0,13.8,0,0,11175,release run rel13: signoff --release at 1.0 GHz on the build of final13; SIGNOFF PASS with 30 checks and the record; nothing open
 017_release_1_3,2026-12-21,3014c17,signoff,40.0,0.0,13.8,0,0,11175,release run rel13g: signoff --release at the grade on the build of final13; SIGNOFF FAIL on bench coverage mutants and gatesim (the listed items); 26 checks pass with the lock and the record
 017_release_1_3,2026-12-21,e85971e,signoff,111.6,0.0,13.8,0,0,11175,relcheck13: make signoff in a fresh clone of the release commit beside the lock; 1.0 GHz SIGNOFF PASS with 30 checks; the grade SIGNOFF OPEN on the listed bench items; 14 of 15 own steps pass; layout equal to final13
+018_release_1_3_1,2026-12-21,f573c6b,signoff,111.6,0.0,13.8,0,0,11175,run r1000: whole sign-off at 1.0 GHz on release 1.3's layout rebuilt byte for byte; bench on the 1.0 ns vectors with clk_core exact; SIGNOFF PASS with 29 checks; figures written to runs/signoff.csv
+018_release_1_3_1,2026-12-21,f573c6b,signoff,40.0,0.0,13.8,0,0,11175,run r1100: whole sign-off at 909 ps on the same layout; bench on the 909 ps vectors with clk_core at 909 ps exactly; 12 of 12 runs; coverage 100%; mutants 30 of 30 and 19 of 20; gatesim 24 of 24; 24.735 mW; SIGNOFF PASS with 29 checks
+018_release_1_3_1,2026-12-21,f573c6b,signoff,111.6,0.0,13.8,0,0,11175,release run rel131: signoff --release at 1.0 GHz on the build of r1000; SIGNOFF PASS with 30 checks and the record; nothing open; control mutants 18 of 20 by the bench alone
+018_release_1_3_1,2026-12-21,f573c6b,signoff,40.0,0.0,13.8,0,0,11175,release run rel131g: signoff --release at the grade on the same build; SIGNOFF PASS with 30 checks and the record; nothing open; control mutants 18 of 20 by the bench alone
