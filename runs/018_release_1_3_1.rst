@@ -250,8 +250,46 @@ listed.
 Fresh clone and CI
 ------------------
 
-``make signoff`` and ``make ci`` in fresh clones of the release commit are
-recorded here once they have run.
+Run ``final131`` is ``make signoff`` in a fresh clone of commit ``6a878a9``
+beside the lock, with an empty ``build/`` and home folder, in 42 min. That
+commit differs from the release commit in the README, the integration notes
+and this record only. It rebuilt the layout byte for byte (synthesized
+netlist, final DEF, GDS and final netlist), and its 19 hand-off view files,
+the signed-off port-slack and timing-model tables among them, equal those of
+release 1.3's run ``final13``::
+
+    == summary of release 1.3.1
+    signoff-run            passed   1003 s
+    signoff-run-1100mhz    passed    845 s
+    vectors-current        passed     22 s
+    bench-period-fails     passed      1 s
+    scan-sim               passed     12 s
+    xprop-sim              passed     14 s
+    slvt-share             passed      1 s
+    port-slack-view        passed      4 s
+    check-floorplan        passed     18 s
+    views-check            passed     68 s
+    liberty-slack          passed     60 s
+    placement-table        passed      4 s
+    hold-buffer-table      passed      4 s
+    worst-paths            passed    167 s
+    views-compare          passed    120 s
+    views-compare-fails    passed      4 s
+    SIGNOFF PASS tuba_tlc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tuba_tlc_1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    16 passed, 0 failed
+
+``make ci`` (``.ci/run``) passed in a fresh clone of commit ``99a624f``,
+which adds NumPy's installation to the release commit, with an empty home
+folder: 19 passed, 0 failed, in 8 min 14 s. Its sign-off steps ran lock,
+design, bench, coverage and mutants under both configurations, 84 s for the
+grade's, so the grade's coverage and mutants run in CI.
+
+Run ``relcheck131`` is ``make signoff`` in a fresh clone of the release
+commit ``3320017`` beside the lock, with an empty ``build/`` and home
+folder, in 31 min. It rebuilt the same layout and views byte for byte and
+passed all 16 steps, with SIGNOFF PASS and 30 checks under both
+configurations, as in ``final131``.
 
 Not done
 --------

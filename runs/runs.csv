@@ -59,3 +59,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018_release_1_3_1,2026-12-21,f573c6b,signoff,40.0,0.0,13.8,0,0,11175,run r1100: whole sign-off at 909 ps on the same layout; bench on the 909 ps vectors with clk_core at 909 ps exactly; 12 of 12 runs; coverage 100%; mutants 30 of 30 and 19 of 20; gatesim 24 of 24; 24.735 mW; SIGNOFF PASS with 29 checks
 018_release_1_3_1,2026-12-21,f573c6b,signoff,111.6,0.0,13.8,0,0,11175,release run rel131: signoff --release at 1.0 GHz on the build of r1000; SIGNOFF PASS with 30 checks and the record; nothing open; control mutants 18 of 20 by the bench alone
 018_release_1_3_1,2026-12-21,f573c6b,signoff,40.0,0.0,13.8,0,0,11175,release run rel131g: signoff --release at the grade on the same build; SIGNOFF PASS with 30 checks and the record; nothing open; control mutants 18 of 20 by the bench alone
+018_release_1_3_1,2026-12-21,6a878a9,signoff,111.6,0.0,13.8,0,0,11175,final131: make signoff in a fresh clone beside the lock; layout and the 19 view files equal to release 1.3's; both configurations SIGNOFF PASS with 30 checks; 16 of 16 own steps pass; 42 min
+018_release_1_3_1,2026-12-21,3320017,signoff,111.6,0.0,13.8,0,0,11175,relcheck131: make signoff in a fresh clone of the release commit beside the lock; same layout and views; both configurations SIGNOFF PASS with 30 checks; 16 of 16 own steps pass; 31 min; make ci on 99a624f 19 of 19 in 8 min 14 s

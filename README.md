@@ -19,9 +19,10 @@ byte for byte from release 1.3's commit, runs `r1000` (1.0 GHz) and `r1100`
 passed `signoff run --release` with nothing open. The bench now runs each
 grade at its own clk_core period on vectors written for it, so the grade's
 bench, coverage, mutants and gate-level runs, open in release 1.3, pass.
-`make signoff` and `make ci` in fresh clones of the release commit are
-recorded in run 018. Open are the known points listed at the end, none of which a
-sign-off check fails on. Figures come from runs `r1000` and `r1100` on
+`make signoff` in a fresh clone of the release commit (run `relcheck131`)
+rebuilt that layout and its views byte for byte and passed all 16 steps,
+and `make ci` passed 19 of 19 in 8 min 14 s. Open are the known points
+listed at the end, none of which a sign-off check fails on. Figures come from runs `r1000` and `r1100` on
 commit `f573c6b`, whose design files the release commit keeps; see
 [runs/018_release_1_3_1.rst](runs/018_release_1_3_1.rst) and
 `runs/signoff.csv`.
@@ -92,16 +93,16 @@ notes list them.
 
 Each release is the commit whose message begins "Release" and its number:
 1.0 (`1a91acd`), 1.1 (`b8c48ef`), 1.2 (`1928e64`), 1.3 (`e85971e`) and
-1.3.1. Release 1.3.1 keeps release 1.3's layout and runs the bench at each
-grade's period. Release 1.3 made the lane sum two cycles and closed a new
-layout at 909 ps. Release 1.2 added the SRAM and register clock gates and
-the spare cells, and release 1.1 was a functional ECO of release 1.0's
-routed layout. The integration notes and run records 011 to 018 give each
-release's changes and figures. To rebuild an earlier release, clone it into
-a folder of its own, where sign-off finds no lock, check out its commit and
-run `make signoff` with an empty `build/`. Release 1.3's commit built that
-way gave this layout byte for byte (run 018), and `make views-compare`
-rebuilds release 1.2 in the same way.
+1.3.1 (`3320017`). Release 1.3.1 keeps release 1.3's layout and runs the
+bench at each grade's period. Release 1.3 made the lane sum two cycles and
+closed a new layout at 909 ps. Release 1.2 added the SRAM and register
+clock gates and the spare cells, and release 1.1 was a functional ECO of
+release 1.0's routed layout. The integration notes and run records 011 to
+018 give each release's changes and figures. To rebuild an earlier release,
+clone it into a folder of its own, where sign-off finds no lock, check out
+its commit and run `make signoff` with an empty `build/`. Release 1.3's
+commit built that way gave this layout byte for byte (run 018), and `make
+views-compare` rebuilds release 1.2 in the same way.
 
 ## Open items
 
