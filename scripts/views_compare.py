@@ -77,6 +77,9 @@ def main():
     parser = argparse.ArgumentParser(description='Compare the hand-off views of two releases.')
     parser.add_argument('old')
     parser.add_argument('new')
+    parser.add_argument('--old-grade', default='tuba_tlc', help='name of the old constraints and port-slack table')
+    parser.add_argument('--new-grade', default='tuba_tlc', help='name of the new constraints and port-slack table')
+    parser.add_argument('--added-lines', default='', help='mode whose new constraints may add lines, and only add')
     arguments = parser.parse_args()
 
     print(f'views of {arguments.new} against {arguments.old}')
@@ -90,12 +93,31 @@ def main():
 
     for name in ('tuba_tlc_SS.lib', 'tuba_tlc_FF.lib', 'sdc/tuba_tlc_func_SS.sdc', 'sdc/tuba_tlc_func_FF.sdc',
                  'sdc/tuba_tlc_shift_SS.sdc', 'sdc/tuba_tlc_shift_FF.sdc'):
-        old_text = read(os.path.join(arguments.old, name))
-        new_text = read(os.path.join(arguments.new, name))
+        old_text = read(os.path.join(arguments.old, name.replace('sdc/tuba_tlc_', f'sdc/{arguments.old_grade}_')))
+        new_text = read(os.path.join(arguments.new, name.replace('sdc/tuba_tlc_', f'sdc/{arguments.new_grade}_')))
         # Compare the commands of constraints, whose comments may change
         if name.endswith('.sdc'):
             old_text = '\n'.join(line for line in old_text.splitlines() if line.strip() and not line.startswith('#'))
             new_text = '\n'.join(line for line in new_text.splitlines() if line.strip() and not line.startswith('#'))
+        if arguments.added_lines and name.startswith(f'sdc/tuba_tlc_{arguments.added_lines}_'):
+            # Match lines with their numbers masked, then compare the numbers of the matched ones
+            def masked(line):
+                return re.sub(r'-?\d+(\.\d+)?', '#', line)
+            old_lines, new_lines = old_text.splitlines(), new_text.splitlines()
+            old_masks = [masked(line) for line in old_lines]
+            new_masks = [masked(line) for line in new_lines]
+            added = [line for line, mask in zip(new_lines, new_masks) if mask not in old_masks]
+            removed = [line for line, mask in zip(old_lines, old_masks) if mask not in new_masks]
+            if removed:
+                raise CompareError(f'{name}: {len(removed)} lines removed, such as: {removed[0]}')
+            kept = [line for line, mask in zip(new_lines, new_masks) if mask in old_masks]
+            changed, largest, where = numbers_only(old_text, '\n'.join(kept), name)
+            print(f'{name:34} {len(added)} lines added, none removed; {changed} numbers of the others differ, '
+                  f'largest by {largest:.3f} ({where})' if changed else
+                  f'{name:34} {len(added)} lines added, none removed; the others identical')
+            for line in added:
+                print(f'{"":34}   {line}')
+            continue
         if name.endswith('.lib') and len(tokens(old_text)) != len(tokens(new_text)):
             arcs, largest, where = liberty_arcs(old_text, new_text, name)
             print(f'{name:34} same {arcs} arcs, other tables; first table values moved by {largest:.3f} at most ({where})')
@@ -107,8 +129,8 @@ def main():
             print(f'{name:34} {changed} numbers differ, largest by {largest:.3f} ({where})')
 
     name = 'tuba_tlc_port_slack.txt'
-    old_slack = port_slack(read(os.path.join(arguments.old, name)), name)
-    new_slack = port_slack(read(os.path.join(arguments.new, name)), name)
+    old_slack = port_slack(read(os.path.join(arguments.old, f'{arguments.old_grade}_port_slack.txt')), name)
+    new_slack = port_slack(read(os.path.join(arguments.new, f'{arguments.new_grade}_port_slack.txt')), name)
     if old_slack.keys() != new_slack.keys():
         raise CompareError(f'{name}: the two tables list other ports')
     shifts = {port: new_slack[port] - old_slack[port] for port in old_slack}
