@@ -126,6 +126,8 @@ VIEWS := build/views
 VIEW_STAMPS := $(BUILD)/views
 VIEW_CORNERS := SS FF
 HANDOFF_MODES := func shift
+MODE_SDC_func ?= constraints/$(TOP)_func.sdc
+MODE_SDC_shift ?= constraints/$(TOP)_shift.sdc
 
 # Speed grades
 # Each grade is named by its sign-off configuration and has its own hand-off
@@ -198,11 +200,11 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(corner))))
 define handoff_sdc
 $(VIEW_STAMPS)/handoff_$(1)_$(2)_$(3).stamp: $(BUILD)/final.odb FORCE
 	@$$(call stamp,$$@,flow/handoff_sdc.tcl flow/settings.tcl $(BUILD)/final.odb $(BUILD)/final.spef \
-		constraints/$(TOP)_$(2).sdc constraints/$(TOP)_common.sdc constraints/$(TOP)_period.sdc $(VIEW_STAMPS)/period_$(1).txt)
+		$(MODE_SDC_$(2)) constraints/$(TOP)_common.sdc constraints/$(TOP)_period.sdc $(VIEW_STAMPS)/period_$(1).txt)
 
 $(VIEWS)/sdc/$(1)_$(2)_$(3).sdc: $(VIEW_STAMPS)/handoff_$(1)_$(2)_$(3).stamp
 	@echo "hand-off constraints $(1) $(2) $(3)"
-	@CLK_CORE_PERIOD_PS=$(GRADE_PERIOD_$(1)) VIEW_CORNER=$(3) VIEW_SDC=constraints/$(TOP)_$(2).sdc VIEW_FILE=$$@ \
+	@CLK_CORE_PERIOD_PS=$(GRADE_PERIOD_$(1)) VIEW_CORNER=$(3) VIEW_SDC=$(MODE_SDC_$(2)) VIEW_FILE=$$@ \
 		$$(PINNED) $$(ROUTER) flow/handoff_sdc.tcl \
 		> $$(LOGS)/handoff_sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $$(LOGS)/handoff_sdc_$(1)_$(2)_$(3).log; exit 1; }
 endef
@@ -212,6 +214,11 @@ $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIE
 
 # Port-slack table and the checks of the views
 include scripts/views.mk
+
+# Release 1.4 and its checks
+include eco/eco.mk
+include tests/scan/capture.mk
+include scripts/compare.mk
 
 # Timing groups of sign-off on the routed layout
 signoff-timing: $(BUILD)/final.gds
@@ -281,7 +288,12 @@ echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-signoff: signoff-release
+# Both releases are signed off, each whatever the other gave.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco14 || status=1; \
+	exit $$status
 
 signoff-release: views
 	@$(call run_steps,$(SIGNOFF_STEPS),$(ROUTED_LAYOUT),release 1.3.1,$(SIGNOFF_LOGS))
