@@ -219,6 +219,7 @@ include scripts/views.mk
 include eco/eco.mk
 include tests/scan/capture.mk
 include scripts/compare.mk
+include tests/formal/formal.mk
 
 # Timing groups of sign-off on the routed layout
 signoff-timing: $(BUILD)/final.gds
