@@ -137,7 +137,8 @@ $(addprefix eco14-,$(ECO_LAYOUT_STEPS)): eco14-%: $(ECO_FLOW)/final.gds
 eco14-mask-table: $(ECO_FLOW)/final.gds
 	@$(MAKE) --no-print-directory mask-table MASK_BEFORE=$(ECO_START)/final.gds MASK_AFTER=$(ECO_FLOW)/final.gds
 
-eco14-timing-compare: eco14-signoff-run
+# Both releases' sign-off runs must be in build/signoff already.
+eco14-timing-compare:
 	@for pair in "$(TOP) $(TOP)_eco14" "$(TOP)_1100mhz $(TOP)_eco14_1100mhz"; do set -- $$pair; \
 		$(MAKE) --no-print-directory timing-compare COMPARE_BEFORE=build/signoff/$$1 COMPARE_AFTER=build/signoff/$$2 \
 			COMPARE_TABLE=$(ECO)/compare/timing_$$2.rst || exit 1; done
