@@ -133,8 +133,12 @@ ECO_CELL_STUBS := $(ECO_VERIFY)/cells/stubs.v
 ECO_CELL_MODELS := $(ECO_VERIFY)/cells/liberty_models.v
 ECO_MODELS_MAKE := $(MAKE) --no-print-directory -f Makefile VERIFY_DIR=$(ECO_VERIFY)
 
+# The make below has VERIFY_DIR set to the copy's folder, so it builds them
+# with the verification targets' own rules, not with this one.
+ifneq ($(VERIFY_DIR),$(ECO_VERIFY))
 $(ECO_TIE_MODELS) $(ECO_CELL_STUBS) $(ECO_CELL_MODELS):
 	@$(ECO_MODELS_MAKE) $@
+endif
 
 # Test-mode bench on both releases
 # The patched bench must fail on release 1.3.1's RTL, both on the ID and on
