@@ -734,3 +734,116 @@ final stage report of that layout.
      - low
      - The row now gives the 74 inputs besides the clock.
      - specification, Clocking and power
+
+Release 1.4 metal-only ECO
+--------------------------
+
+The plan of release 1.4 (version 2 in the ``ID`` register and every clock
+gate's test enable on ``scan_en``, made in the metal layers of release
+1.3.1's finished layout) was reviewed twice. Rows M1 to M4 come from the
+review of the plan, by a reviewer who read the requirements, the plan, the
+released specification, interface, RTL of the gates and version cells,
+constraints, sign-off configurations, flow scripts and the sign-off help on
+frozen designs and ECOs, and ran nothing. Rows N1 to N6 come from a review of
+the changed specification and interface and of the change's scripts,
+constraints and configurations, by a reviewer who saw only those and the
+requirements. It worked the counts of gates and moved pins, the nets that the
+change edits, the cut and the targets of the new wires, the version bits,
+glitches at a gate when ``scan_en`` changes, the SRAMs in capture, and the
+reset bypass and scan-out gating, and found those sound apart from the rows
+below. It ran nothing and had no layout or timing data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Rerouting every net whose pins change rips the ``scan_en`` nets
+       around the gates and lets the router move neighbours and clock
+       trunks, while hold at FF has +13.8 ps and only spares are left to
+       mend it.
+     - high
+     - Only the edited nets get new wire, as short pieces from each moved
+       pin to a target on the nearest wire of its new net, with every other
+       net held as special wiring; M5 and above are held in ``[frozen]``;
+       a goal of exactly 22 rerouted nets; functional timing signed off
+       again and compared path by path.
+     - ``[frozen]`` (15 items) and the goals: 0 cells added, removed,
+       resized or moved, 22 nets rerouted; run 019's before-and-after table
+   * - M2
+     - The functional constraints hold ``scan_en`` at 0 and the shift ones
+       at 1, so no setup or hold at any SE pin is timed.
+     - medium
+     - Release 1.4's shift mode leaves ``scan_en`` free, with 0 to 5 ns of
+       input delay from each clock, so every gate and scan flip-flop SE pin
+       and the capture paths are timed at SS and FF.
+     - sign-off ``slack`` and ``sdc`` in the shift mode of both release 1.4
+       configurations
+   * - M3
+     - The hold-repaired database is taken before fill, so an ECO that
+       fills again shows every filler as new.
+     - medium
+     - The ECO starts from release 1.3.1's finished database and DEF and
+       adds no fill.
+     - ``[frozen]`` base layers
+   * - M4
+     - The test-mode bench runs on RTL, which has no chains, and the scan
+       harness ties ``scan_en`` high, so no run captures with ``scan_en``
+       low.
+     - low
+     - The test-mode bench checks a frozen antenna's taps in test mode, and
+       a netlist case loads, captures with ``scan_en`` low and unloads; both
+       fail on release 1.3.1.
+     - ``make eco14-test-mode-fails``, ``scan-capture-sim`` and
+       ``scan-capture-sim-fails``
+   * - N1
+     - ``scan_en`` has an input delay on both clocks, so its pclk launch
+       reaches the clk_core gates as a crossing with a one-period bound and
+       misses it by about 5 ns (sign-off gave -5.40 ns at SS before the fix).
+     - medium
+     - The launch on each clock is bounded at the other clock's SE pins by
+       the shift period, with no hold check there and a written reason, and
+       each domain's own launch keeps its checks.
+     - sign-off ``slack``, ``exceptions`` and ``constrained`` in the shift
+       mode
+   * - N2
+     - Nothing shows that ``scan_en``, and not ``test_mode``, drives every
+       gate: the shift simulation raises both, the net goal was a maximum,
+       and the edit script did not count the gates it moved against the
+       design.
+     - medium
+     - The edit stops unless it moves every gate of the design; the goal is
+       exactly 22 nets; a netlist check traces each gate's SE to its port
+       and fails on release 1.3.1. In RTL no run raises ``scan_en``, which
+       stays a known point.
+     - ``make eco14-gate-enables`` and ``eco14-gate-enables-fails``
+   * - N3
+     - The capture simulation in the release 1.4 steps could run on release
+       1.3.1's netlist.
+     - medium
+     - Not a fault: ``scan-capture-sim`` takes the release 1.4 netlist by
+       default and ``scan-capture-sim-fails`` the release 1.3.1 one.
+     - ``tests/scan/capture.mk``
+   * - N4
+     - The specification gave 52 um of new wire, against 2, 25 and 23 um on
+       the three layers.
+     - low
+     - The text says that the router rounds each figure.
+     - specification, Release 1.4
+   * - N5
+     - The units table still gave the gate's test enable on ``test_mode``.
+     - low
+     - The row names both releases.
+     - specification, Data flow
+   * - N6
+     - The new ``scan_en`` budget reaches the top only through the
+       constraints.
+     - low
+     - The interface names its clocks and the specification's budget table
+       gives it; the integration notes give the top's rule.
+     - specification, Budgets; integration notes, Release 1.4

@@ -117,6 +117,48 @@ configuration write a cycle or two later in clk_core cycles. Wait for
 grade. Since release 1.3.1 the bench runs each grade at its own period on
 vectors written for that period, and every run passes at both.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only ECO of release 1.3.1's layout. The ``ID``
+register reads version 2 (0x544C_0206), and every clock gate takes
+``scan_en`` as its test enable instead of ``test_mode``. No pin, cell, place,
+clock tree or layer from M5 up changed, so the LEF abstract equals release
+1.3.1's byte for byte and the top's floorplan, grid and clock balance stand
+as they are. ``make eco14`` builds the layout under ``build/eco14/flow`` and
+``make eco14-views`` its views under ``build/eco14/views``, with the
+constraints and port-slack tables named ``tuba_tlc_eco14`` (1.0 GHz) and
+``tuba_tlc_eco14_1100mhz`` (the grade). ``make eco14-views-compare`` sets
+them beside release 1.3.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4 against release 1.3.1
+   * - LEF abstract
+     - identical, 248 signal pins and two supply pins
+   * - SS and FF timing models
+     - the same arcs and tables; values moved by 1.23 ps at most at SS and
+       0.59 ps at FF, both at ``apb_pwdata[12]``; the ``scan_en`` pin keeps
+       its 0.71 fF, because its port buffer drives the new loads
+   * - functional constraints
+     - the same lines, port delays within 0.01 ps
+   * - shift constraints
+     - six lines added, which leave ``scan_en`` free with 0 to 5 ns of input
+       delay from each clock; none removed
+   * - port-slack tables
+     - the same ports; the largest change is 0.1 ps
+
+What the top must do in test mode changes in one respect. With
+``test_mode`` high, ``scan_en`` now decides whether the gates are open, so
+hold it high for the whole shift and low for exactly the capture clocks,
+and change it only within its budget: 0 to 5 ns after the clock edge of the
+domain that it serves, at 100 MHz (the integration rule for every other test
+port). In functional mode tie it low, as before. A tester program written
+for release 1.3.1 shifts the same, but its capture results differ wherever a
+gate's enable is low, because those flip-flops now hold their value.
+
 Release 1.3.1
 -------------
 
@@ -400,7 +442,9 @@ streams after ``STATE.READY`` reads one.
 
 In functional mode tie ``test_mode`` and ``scan_en`` low. With ``test_mode``
 high the reset synchronizers are bypassed, so each domain leaves reset with
-its pin, every clock gate is open and the scan outputs are enabled.
+its pin, and the scan outputs are enabled. Up to release 1.3.1 every clock
+gate is then open too. From release 1.4 the gates are open while
+``scan_en`` is high and follow their enables while it is low.
 
 Scan
 ----
@@ -433,9 +477,13 @@ chain's clock. For a capture cycle, take ``scan_en`` low for one clock with
 eight chains of the routed netlist. The shift mode is signed off at 100 MHz
 with 833.7 ps of setup slack at SS (742.7 ps under the grade's
 configuration, where the one-period bound of the crossings is 909 ps) and
-13.8 ps of hold slack at FF. Test
-mode opens every clock gate, the SRAM gates too, so every gated flip-flop
-shifts.
+13.8 ps of hold slack at FF. In
+release 1.3.1 test mode opens every clock gate, the SRAM gates too, so every
+gated flip-flop shifts and captures. In release 1.4 ``scan_en`` opens them,
+so every gated flip-flop still shifts, and in a capture cycle only the groups
+whose gates are enabled load. ``make scan-capture-sim`` loads, captures with
+``scan_en`` low and unloads the release 1.4 netlist, and checks that the
+flip-flops of 19 closed gates unload exactly what was loaded.
 
 Bring-up sequence
 -----------------
@@ -519,16 +567,17 @@ Known points
 - The SRAM views are typical only, so SRAM paths, power and drop are
   estimates.
 - The timing models' clock-to-output arcs are not derated (see Timing models).
-- The ``ID`` register reads version 1 in every release so far, so software
-  cannot tell the releases or the grades apart by register. Since release
-  1.2 the version byte comes from tie cells, so a metal-only change can set
-  it.
-- In control logic the bench catches 18 of the 20 drawn mutants and the
-  test-mode bench one more. For the survivor, ``u_sequencer.partial_valid``
-  stuck at 1, a formal check of the sequencer and rx path proved that no
-  valid cleaned beat changes in functional mode. It shows in
-  ``clean_tdata`` while ``clean_tvalid`` is low and, in test mode, in the
-  adapted estimates, where the bench has no reference (run 018).
+- The ``ID`` register reads version 1 up to release 1.3.1 and 2 from
+  release 1.4. Both grades of a release read the same version.
+- In control logic the bench catches 18 of the 20 drawn mutants in release
+  1.3.1 and the test-mode bench one more, and 19 of 20 in release 1.4, where
+  sign-off sets mutant 98 aside as visible in scan only and draws another.
+  The survivor in both, ``u_sequencer.partial_valid`` stuck at 1, changes no
+  cleaned beat, error, residual power or tap write in functional mode, and
+  with release 1.4's gates none in test mode either, by the formal check
+  ``make proof-mutant-103`` (run 019). It shows only in ``clean_tdata``
+  while ``clean_tvalid`` is low, and in release 1.3.1's test mode, where the
+  open gates let a dropped beat's error step another antenna's taps.
 - The SRAM gates and their pin buffers are sized on placement estimates
   before the leaves are resized and the layout is routed (review row C2).
   Tree settings that differ only slightly moved setup by up to 20 ps and the
@@ -538,8 +587,12 @@ Known points
 - No power recovery by slack was run after closure; both grades meet the
   power goal without it. 5,067 of the 5,925 hold buffers sit on scan inputs
   (run 018).
-- Every clock gate's test enable is ``test_mode``, so no scan capture
-  exercises a functional enable (review row Q5).
+- Up to release 1.3.1 every clock gate's test enable is ``test_mode``, so
+  no scan capture exercises a functional enable (review row Q5). Release 1.4
+  moves it to ``scan_en``. In RTL no run raises ``scan_en``, so the gates'
+  test enables are checked only on the netlist (``make eco14-gate-enables``),
+  and a load condition lost behind a gate shows in no RTL run (the drawn
+  mutant 98 of that kind is set aside by sign-off as visible in scan only).
 - In the four-state reset simulation ``scan_out`` in test mode is checked
   after a scan load rather than right after reset, because the last
   flip-flop of a chain holds data that no reset clears.
@@ -547,5 +600,6 @@ Known points
   65,000 beats, the history distance wraps below 258 and old words are read
   without a new flag. The flag was set before, and the antenna needs a
   re-anchor (review row E4).
-- In test mode every slot writes the taps, so adapted estimates are not
-  meaningful there.
+- Up to release 1.3.1 every slot writes the taps in test mode, so adapted
+  estimates are not meaningful there. From release 1.4 test mode adapts as
+  functional mode does, and a frozen antenna's taps hold.

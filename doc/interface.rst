@@ -134,12 +134,13 @@ every valid beat that obeys the spacing rules below.
      - in
      - 1
      -
-     - test mode: bypasses reset synchronizers, opens clock gates' test enable
+     - test mode: bypasses reset synchronizers, enables the scan outputs; up
+       to release 1.3.1 also opens every clock gate
    * - ``scan_en``
      - in
      - 1
-     -
-     - scan shift enable
+     - clk_core, pclk (from release 1.4, in test mode)
+     - scan shift enable; from release 1.4 also opens every clock gate
    * - ``scan_in``
      - in
      - 8
@@ -196,8 +197,11 @@ Clock gating
    are clocked only in the cycles in which they load (the specification,
    Clock gating and test, lists every gated group). Nothing of this shows at
    the ports or in the registers: beats, cleaned samples, flags, residual
-   powers, apply points and their timing are those of release 1.1. With
-   ``test_mode`` high every gate is open.
+   powers, apply points and their timing are those of release 1.1. Up to
+   release 1.3.1 every gate is open while ``test_mode`` is high. From release
+   1.4 every gate is open while ``scan_en`` is high, and with ``test_mode``
+   high and ``scan_en`` low each gate follows its enable, so in test mode a
+   frozen antenna's taps hold.
 
 Registers
 ---------
@@ -220,8 +224,9 @@ an unmapped address returns zero. Writes honour ``apb_pstrb`` byte by byte.
    * - 0x000
      - ``ID``
      - RO
-     - 0x544C_01LL
-     - [31:16] 0x544C, [15:8] version 1, [7:0] FIR_LENGTH (LL)
+     - 0x544C_VVLL
+     - [31:16] 0x544C, [15:8] version VV (1 up to release 1.3.1, 2 from
+       release 1.4), [7:0] FIR_LENGTH (LL)
    * - 0x008
      - ``THRESHOLD``
      - RW

@@ -66,6 +66,7 @@ beat of antenna a.
    * - Clock gate
      - ``tlc_clock_gate``
      - wrapper around the ICG cell, with its test enable on ``test_mode``
+       (``scan_en`` from release 1.4)
 
 L is the FIR length per branch, the parameter ``FIR_LENGTH`` of ``tuba_tlc``.
 It is 4, 6 or 8, and the number of lanes of each kind is L/2. Each antenna has
@@ -558,8 +559,8 @@ register holding the OR of the causes.
 Clock gating and test
 ---------------------
 
-Every clock gate is a ``tlc_clock_gate`` with its test enable on
-``test_mode``. Each MAC lane has a gate that is open while a valid read
+Every clock gate is a ``tlc_clock_gate``. Its test enable is ``test_mode``
+up to release 1.3.1 and ``scan_en`` from release 1.4 (see Release 1.4). Each MAC lane has a gate that is open while a valid read
 enters the lane or any stage of the lane holds a valid beat, so a pause never
 strands a product in the pipeline.
 Each LMS lane's only registers are its update terms, ``g >>> mu`` formed
@@ -647,13 +648,14 @@ changes a latency: ``out_valid`` of the basis generator still follows
 The registers of the TX read stages and the basis stages load
 at every edge of their gated clock. Read one only while its valid bit is
 set: between beats it holds the last beat, after power-up it may be unknown
-until the first beat has passed, and in test mode, with every gate open, it
+until the first beat has passed, and while its gate's test enable is high it
 loads in every cycle. The other groups keep their load condition behind the
 gate, so an open gate alone never loads them, in test mode either.
 
 Each history SRAM is clocked through its own gate in ``tlc_sram_256x64``,
 enabled by the macro's ``ce_in``. The gate opens only for the cycle in which
-the macro samples ``ce_in``, a write or a generator read, and in test mode.
+the macro samples ``ce_in``, a write or a generator read, and while its test
+enable is high.
 Unlike the gates above, its enable has no reset term, because no flip-flop
 sits behind it. The macro therefore sees the same accesses, and its read word
 holds until the next access.
@@ -662,6 +664,15 @@ The design is full scan with eight chains, seven on clk_core and one on pclk.
 ASAP7's scan flip-flop has no asynchronous reset and gives QN, so chains
 invert between stages. Only the reset synchronizers' own flip-flops are left
 out of the chains. Scan outputs are gated by ``test_mode``.
+
+Up to release 1.3.1 every gate is open while ``test_mode`` is high, so test
+mode writes the taps in every slot and a capture cycle never exercises a
+gate's enable. From release 1.4 every gate, the SRAM gates too, is open while
+``scan_en`` is high, so every gated flip-flop still shifts. With
+``test_mode`` high and ``scan_en`` low each gate follows its enable, so a
+capture cycle loads only the groups whose gates are enabled and a frozen
+antenna's taps hold. The reset bypass and the scan-out gating stay on
+``test_mode``.
 
 Floorplan
 ---------
@@ -944,6 +955,10 @@ it; the APB budgets, scan shift, uncertainties and derates do not.
    * - crossings
      - one clk_core period between the clocks, no hold check
      - one clk_core period, 909 ps
+   * - ``scan_en`` in test mode (release 1.4)
+     - 0 to 5,000 ps after the mean clock arrival, from each domain's own
+       clock at 100 MHz, at every gate and scan flip-flop
+     - the same
    * - registers on port paths
      - within 30 ps of the mean clock arrival, the tighter of the sign-off
        rule's two figures for ASAP7 (5% of the period or 30 ps)
@@ -1105,3 +1120,156 @@ delays, power goal and throughput of 275 Msps are the grade's limits. The sum
 over the lanes takes a second cycle, the estimate is in place one cycle later
 (Slot schedule), and the port-to-port latency stays at 2 cycles. ``make gds``
 builds it.
+
+Release 1.3.1 is release 1.3's layout and views byte for byte, with the bench
+run at each grade's own clk_core period on vectors written for it.
+
+Release 1.4 is a metal-only ECO of release 1.3.1's finished layout. The
+``ID`` register reads version 2, and every clock gate takes ``scan_en`` as
+its test enable (Clock gating and test). ``make eco14`` builds it from
+release 1.3.1's database, which ``make gds`` still builds byte for byte.
+
+Release 1.4: metal-only ECO
+---------------------------
+
+The change is made in the wires alone. Every cell keeps its master, place and
+orientation, the fill stays, and no layer from M5 up changes, so the clock
+trunks on M5 to M7 and the power grid are those of release 1.3.1. The RTL,
+model and test changes are the patch ``eco/release_1_4.patch``, which make
+applies to a copy under ``build/eco14``: the RTL takes the same two changes,
+the model the new version, and the copy's generator writes its vectors again.
+Only the ``ID`` reads of the ``apb_map`` and ``bank_reset`` runs change, at
+both periods.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Pins moved
+     - From
+     - To
+   * - ``ID`` version 2
+     - the loads of version bits 0 and 1 (``u_apb_regs._1730_/A`` and
+       ``u_apb_regs._2242_/C2``)
+     - the output of their own tie cell
+     - the output of the other bit's tie cell: bit 0 on ``u_bit_1``
+       (TIELO), bit 1 on ``u_bit_0`` (TIEHI)
+   * - 28 clock gates
+     - their SE pins
+     - the ``test_mode`` nets ``net3316``, ``net3462`` and ``net221``
+     - the nearest wire of the ``scan_en`` tree
+   * - 46 clock gates behind ``rebuffer222``
+     - the input of ``rebuffer222``, whose buffers ``rebuffer219`` and
+       ``rebuffer220`` drive only SE pins
+     - ``net221``
+     - the nearest wire of the ``scan_en`` tree
+
+So 31 pins move and all 74 gates, the four SRAM gates among them, take
+``scan_en``. The three buffers keep their places and now belong to the
+``scan_en`` tree. The reset bypass and the scan-out gates stay on the
+``test_mode`` nets.
+
+Method
+~~~~~~
+
+``eco/wires.py`` finds the moves by query: it follows the ``test_mode`` tree
+from its port through the buffers, takes a buffer whose whole load is gate
+enables as one pin, and picks for each moved pin the nearest wire of the
+``scan_en`` tree on M2 to M4 with a free span of at least 0.1 um, at least
+0.1 um from any other shape of that net, so that a new via keeps the cut
+spacing from the old ones. On each net that loses pins it cuts the wire that
+served only those pins, below M5. Where a kept landing of a via would fall
+under the layer's minimum area, the wire beside it is kept, or only its
+metal on that layer where the rest reached a departed pin.
+
+The router then runs on a scratch copy of the layout in which every other
+wire, the held rest of each receiving net included, is special wiring that it
+keeps and routes around. Each moved pin is a net of its own with a target on
+its chosen wire, and the router connects the two on M2 to M4. The new wires
+are spliced into the receiving nets, and ``eco/finish.tcl`` writes the edited
+nets into release 1.3.1's own database, so that every other object keeps its
+order and attributes. It adds no fill, because the start was filled.
+
+.. list-table:: Edited nets
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Wire
+   * - ``test_mode`` nets that lose gate enables
+     - 3
+     - 156 routing statements cut, one patch added on ``net3462``
+   * - ``scan_en`` nets that gain them
+     - 17
+     - new wires from each moved pin, 0.0 to 2.7 um from its target
+   * - version nets
+     - 2
+     - the 6 old statements cut, each net routed between its tie cell and
+       its new load
+   * - every other net
+     - 60,169
+     - unchanged
+
+The router reports 52 um of new wire in all, and 2, 25 and 23 um on M2, M3
+and M4 (each rounded to the micron), with 159 vias. Every moved pin found room on M4 or below, so no held layer was
+given up.
+
+Masks
+~~~~~
+
+``make eco14-mask-table`` compares the GDS of both releases shape by shape.
+A metal revision re-cuts the seven masks from M1 to M4 below; every base
+layer, V4 and every layer from M5 up is unchanged. M1 and V1 change only at
+8 of the 26 pins where the router placed a new cut, because it reached them
+at another access point than the old wire did.
+
+.. list-table:: Shapes that differ between release 1.3.1 and release 1.4
+   :header-rows: 1
+
+   * - Mask
+     - Added
+     - Removed
+   * - M1
+     - 8
+     - 8
+   * - V1
+     - 8
+     - 8
+   * - M2
+     - 82
+     - 55
+   * - V2
+     - 38
+     - 21
+   * - M3
+     - 206
+     - 79
+   * - V3
+     - 85
+     - 23
+   * - M4
+     - 149
+     - 35
+
+Timing of the test enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's shift mode (``constraints/tuba_tlc_shift_capture.sdc``) leaves
+``scan_en`` free with 0 to 5 ns of input delay from each clock, so the SE pin
+of every gate and scan flip-flop is timed at the shift clock, and so are the
+capture paths. The tester changes ``scan_en`` only when both clocks allow,
+so a launch on one clock is bounded at the other clock's SE pins by the shift
+period of 10 ns, with no hold check there, rather than by the one-period
+bound of the crossings. The functional mode still holds ``scan_en`` low, so
+its timing is release 1.3.1's.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.4 needs no buffer and uses no spare. The version bits take the two
+tie cells that already drive them, and the gates' enables reuse the buffers
+of the ``test_mode`` tree that drove only gates. All 780 spare cells in 60
+groups are left.

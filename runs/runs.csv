@@ -61,3 +61,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018_release_1_3_1,2026-12-21,f573c6b,signoff,40.0,0.0,13.8,0,0,11175,release run rel131g: signoff --release at the grade on the same build; SIGNOFF PASS with 30 checks and the record; nothing open; control mutants 18 of 20 by the bench alone
 018_release_1_3_1,2026-12-21,6a878a9,signoff,111.6,0.0,13.8,0,0,11175,final131: make signoff in a fresh clone beside the lock; layout and the 19 view files equal to release 1.3's; both configurations SIGNOFF PASS with 30 checks; 16 of 16 own steps pass; 42 min
 018_release_1_3_1,2026-12-21,3320017,signoff,111.6,0.0,13.8,0,0,11175,relcheck131: make signoff in a fresh clone of the release commit beside the lock; same layout and views; both configurations SIGNOFF PASS with 30 checks; 16 of 16 own steps pass; 31 min; make ci on 99a624f 19 of 19 in 8 min 14 s
+019_release_1_4,2026-12-21,d095383,signoff,-5404.7,,12.6,0,0,11175,eco14a (first release 1.4 run; scan_en free in shift with no rule for its launch on the other clock): SIGNOFF FAIL on slack; setup/shift/SS -5.40 ns from the pclk launch of scan_en to clk_core SE pins under the crossings' one-period bound; frozen 15 of 15; 0 cells added removed resized or moved; 22 nets rerouted; every other check passed
+019_release_1_4,2026-12-22,b324724,signoff,111.5,0.0,13.8,0,0,11175,eco14: release 1.4 at 1.0 GHz on release 1.3.1's layout with 22 edited nets; SIGNOFF PASS with 29 checks and the record written; shift setup +833.7 ps and hold +12.6 ps with scan_en timed; 23.133 mW; IR 0.18%; control mutants 19 of 20 by the bench alone
+019_release_1_4,2026-12-22,b324724,signoff,40.0,0.0,13.8,0,0,11175,eco14g: release 1.4 at the 909 ps grade on the same layout; SIGNOFF PASS with 29 checks and the record written; shift setup +742.7 ps and hold +12.6 ps; 24.735 mW; IR 0.20%; 275.03 Msps
+019_release_1_4,2026-12-22,76be6cc,formal,,,,,,,proof103: make proof-mutant-103 and its three other cases; mutant 103 proved invisible in functional mode (436 s) and in test mode with release 1.4's gates (450 s); counterexamples for release 1.3.1's test mode (29 s) and for partial_valid stuck at 0 (175 s)

@@ -33,3 +33,37 @@ tuba_tlc_1100mhz,setup_slack_ns,0.040008
 tuba_tlc_1100mhz,synth_cells,47891
 tuba_tlc_1100mhz,timed_endpoints,37179
 tuba_tlc_1100mhz,wire_length_um,333210
+tuba_tlc_eco14,bench_antenna_interval_cycles,16
+tuba_tlc_eco14,bench_latency_cycles,2
+tuba_tlc_eco14,bench_rx_interval_cycles,4
+tuba_tlc_eco14,cell_area_um2,8273.93
+tuba_tlc_eco14,core_area_um2,19946.3
+tuba_tlc_eco14,die_area_um2,21017.1
+tuba_tlc_eco14,excepted_endpoints,37920
+tuba_tlc_eco14,exceptions,16
+tuba_tlc_eco14,hold_slack_ns,0.012571
+tuba_tlc_eco14,max_delays_ns,11
+tuba_tlc_eco14,period_ns,1
+tuba_tlc_eco14,power_mw,23.1332
+tuba_tlc_eco14,rx_msps,250
+tuba_tlc_eco14,setup_slack_ns,0.111534
+tuba_tlc_eco14,synth_cells,47562
+tuba_tlc_eco14,timed_endpoints,46325
+tuba_tlc_eco14,wire_length_um,333248
+tuba_tlc_eco14_1100mhz,bench_antenna_interval_cycles,16
+tuba_tlc_eco14_1100mhz,bench_latency_cycles,2
+tuba_tlc_eco14_1100mhz,bench_rx_interval_cycles,4
+tuba_tlc_eco14_1100mhz,cell_area_um2,8273.93
+tuba_tlc_eco14_1100mhz,core_area_um2,19946.3
+tuba_tlc_eco14_1100mhz,die_area_um2,21017.1
+tuba_tlc_eco14_1100mhz,excepted_endpoints,37920
+tuba_tlc_eco14_1100mhz,exceptions,16
+tuba_tlc_eco14_1100mhz,hold_slack_ns,0.012571
+tuba_tlc_eco14_1100mhz,max_delays_ns,10.909
+tuba_tlc_eco14_1100mhz,period_ns,0.909
+tuba_tlc_eco14_1100mhz,power_mw,24.735
+tuba_tlc_eco14_1100mhz,rx_msps,275.028
+tuba_tlc_eco14_1100mhz,setup_slack_ns,0.040009
+tuba_tlc_eco14_1100mhz,synth_cells,47562
+tuba_tlc_eco14_1100mhz,timed_endpoints,46325
+tuba_tlc_eco14_1100mhz,wire_length_um,333248

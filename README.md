@@ -13,43 +13,44 @@ the specification's 1.0 GHz and a 1.1 GHz speed grade (clk_core at 909 ps).
 
 ## Status
 
-**Release 1.3.1 is signed off at both grades.** On one layout, rebuilt
-byte for byte from release 1.3's commit, runs `r1000` (1.0 GHz) and `r1100`
-(909 ps) gave SIGNOFF PASS, and the release runs `rel131` and `rel131g`
-passed `signoff run --release` with nothing open. The bench now runs each
-grade at its own clk_core period on vectors written for it, so the grade's
-bench, coverage, mutants and gate-level runs, open in release 1.3, pass.
-`make signoff` in a fresh clone of the release commit (run `relcheck131`)
-rebuilt that layout and its views byte for byte and passed all 16 steps,
-and `make ci` passed 19 of 19 in 8 min 14 s. Open are the known points
-listed at the end, none of which a sign-off check fails on. Figures come from runs `r1000` and `r1100` on
-commit `f573c6b`, whose design files the release commit keeps; see
-[runs/018_release_1_3_1.rst](runs/018_release_1_3_1.rst) and
-`runs/signoff.csv`.
+**Release 1.4 is signed off at both grades.** It is a metal-only ECO of
+release 1.3.1's finished layout: the `ID` register reads version 2, and
+every clock gate takes `scan_en` as its test enable, so a scan capture
+exercises the gates' enables and test mode no longer writes the taps in
+every slot. No cell was added, removed, resized or moved, M5 and above are
+unchanged, the LEF equals release 1.3.1's, and 22 nets carry new wire on M1
+to M4. Runs `eco14` (1.0 GHz) and `eco14g` (909 ps) on commit `b324724`
+gave SIGNOFF PASS with 29 checks each; figures below come from them, and
+release 1.3.1's, where given, from its runs `r1000` and `r1100` on the same
+layout. See [runs/019_release_1_4.rst](runs/019_release_1_4.rst) and
+`runs/signoff.csv`. `make signoff` with the release bars in a fresh clone of
+the release commit is the check still to come, recorded in run 019 when made.
+Open are the known points at the end, none of which a sign-off check fails
+on.
 
 ## Targets
 
-| Target | Limit | 1.0 GHz | 1.1 GHz grade (909 ps) |
+| Target | Limit | 1.0 GHz (`eco14`) | 1.1 GHz grade, 909 ps (`eco14g`) |
 |---|---|---|---|
-| Clock | setup at SS 0.63 V 100 C, hold at FF | setup +111.6 ps, hold +13.8 ps | setup +40.0 ps, hold +13.8 ps |
+| Metal-only change | no cell added, removed, resized or moved; M5 and above held | 0, 0, 0, 0; 22 nets rerouted, the goal's figure; M5 to M9 unchanged | the same layout |
+| Masks re-cut | the layers whose shapes differ | M1, V1, M2, V2, M3, V3, M4 | the same |
+| Clock | setup at SS 0.63 V 100 C, hold at FF | setup +111.5 ps, hold +13.8 ps (release 1.3.1: +111.6, +13.8) | setup +40.0 ps, hold +13.8 ps |
 | Port budgets | TX in 45%, RX in and cleaned out 65% of the period | 450 and 650 ps | 409.05 and 590.85 ps |
-| Scan shift | 100 MHz | setup +833.7 ps, hold +13.8 ps | setup +742.7 ps, hold +13.8 ps |
-| Outline and pins | frozen 4:3 die of 21,017 um2, release 1.2's pins | die 167.40 x 125.55 um, LEF pins identical to release 1.2's | the same layout |
+| Scan shift and capture | 100 MHz, `scan_en` timed | setup +833.7 ps, hold +12.6 ps (`scan_en` at its SE pins) | setup +742.7 ps, hold +12.6 ps |
+| Outline and pins | frozen 4:3 die of 21,017 um2, release 1.2's pins | die 167.40 x 125.55 um, LEF equal to release 1.3.1's | the same |
 | Signal layers | M2 to M7 | no signal wire above M7 | the same |
 | SLVT share | at most 25% of cells | 12.2% (spare cells left out) | the same |
 | Static IR drop | at most 3% per rail | 0.18% | 0.20% |
-| Power | at most 28.0 mW on the workload at TT | 23.13 mW | 24.73 mW |
+| Power | at most 28.0 mW on the workload at TT | 23.13 mW | 24.735 mW (release 1.3.1: 24.735) |
 | Latency, RX port to cleaned port | at most 4 cycles | 2 cycles | 2 cycles |
 | Adaptation loop | at most 16 cycles | 16 | 16 |
 | Throughput | one RX beat every 4 cycles | 250 Msps (at least 245.76) | 275.03 Msps (at least 275) |
-| Bench | 12 runs and the test-mode bench | 12 of 12 and test mode, on the 1.0 ns vectors | 12 of 12 and test mode, on the 909 ps vectors |
-| Coverage | at least 90% of lines and of branches | 100% and 100% | 100% and 100% |
-| Mutants | at least 85% of those drawn, 70% in control logic | 30 of 30 drawn, 19 of 20 in control logic (18 by the bench alone) | the same |
+| Bench | 12 runs and the test-mode bench | 12 of 12 and test mode | 12 of 12 and test mode, on the 909 ps vectors |
+| Coverage | at least 90% of lines and of branches | 100% and 97.7% | 100% and 97.7% |
+| Mutants | at least 85% of those drawn, 70% in control logic | 30 of 30, 19 of 20 in control logic by the bench alone | the same |
 | Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 |
-| Cells | about 50,000, at most 100,000 | 47,891 synthesized, 56,908 placed with 780 spare cells | the same netlist |
-| Register-file port slack | every port met | worst +177.8 ps | worst +86.8 ps |
+| Cells | about 50,000, at most 100,000 | 47,891 synthesized for the layout, 56,908 placed with 780 spare cells, none used | the same |
 | Clock latency and skew | mean arrival within 10 ps of release 1.2's 233.5 ps (SS) and 147.1 ps (FF) | 239.5 and 148.0 ps; skew 23.4 ps, port skew 14.8 ps | the same tree |
-| Hold buffers | fewer than release 1.2's 6,176 | 5,925 | the same layout |
 
 ## Using the repository
 
@@ -58,18 +59,20 @@ and the design tools and kit listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the grade's design file against `design.json`; sign-off of the RTL, bench, coverage and mutants under both configurations; the test-mode run without the reset bypass, the vectors against their generator and the bench at a period without its vectors, which must fail; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off under both configurations; the floorplan, scan, SLVT and port-slack checks |
-| `make gds` | synthesis at 909 ps, floorplan, scan, placement with the spare cells, clock tree, routing, the hold ECO on the routed layout, fill and GDS under `build/flow/` |
-| `make signoff` | from a clean checkout: the GDS, the hand-off views of both grades, the whole sign-off run under each configuration and the project's own steps (vectors, bench periods, scan shift, four-state reset, SLVT share, port slack, floorplan and scan, views, timing models, placement and hold-buffer tables, worst paths, views against release 1.2's); `SIGNOFF_FLAGS='--record'` renews `runs/signoff.csv` |
-| `make views` | the hand-off views under `build/views/` |
-| `make views-compare` | these views beside release 1.2's, rebuilt from its release commit |
+| `make ci` | the test command: sign-off of the RTL, bench, coverage and mutants under the four configurations (release 1.3.1 and release 1.4's patched copy, at both grades); the release 1.4 vector diff and the test-mode bench on release 1.3.1's RTL, which must fail; the grade's design file, the vectors against their generator and the benches that must fail; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan, scan, SLVT and port-slack checks |
+| `make gds` | release 1.3.1's layout under `build/flow/`: synthesis at 909 ps, floorplan, scan, placement with the spare cells, clock tree, routing, the hold ECO, fill and GDS |
+| `make eco14` | release 1.4 under `build/eco14/flow/`: the pin moves and wire cuts, the new wires with every other net held, the edited database and its GDS, from release 1.3.1's filled layout |
+| `make signoff` | from a clean checkout, both releases: the layouts, the hand-off views of both grades, the whole sign-off under each of the four configurations and the project's own steps (for release 1.4 also the LEF against release 1.3.1's, the vector diff, the benches on release 1.3.1, the gates' test enables, the scan capture, the mask table and the timing comparison); `SIGNOFF_FLAGS='--record'` renews `runs/signoff.csv` and `SIGNOFF_FLAGS='--release'` applies the release bars |
+| `make views`, `make eco14-views` | the hand-off views of release 1.3.1 under `build/views/` and of release 1.4 under `build/eco14/views/` |
+| `make eco14-views-compare`, `make eco14-mask-table` | release 1.4's views beside release 1.3.1's; the shapes per GDS layer that differ |
+| `make proof-mutant-103` | the formal check of the surviving mutant (outside CI, about 7 minutes); `-test-mode`, `-release-131-test-mode` and `-fails` run the other cases |
 | `make timing-groups`, `make hold-buffer-table` | setup and hold of a sign-off run by unit; the hold buffers by the pin that they serve and by unit |
 | `python3 model/gen_vectors.py [--core-period 0.909]` | the bench's vectors from the reference model, in `tests/cases/` at 1.0 ns or `tests/cases/clk_core_909ps/` at 909 ps |
 
-The bench reads the vectors of its run's clk_core period and fails a run at
-a period that has none. Release 1.3's stand-in bench at the grade,
-`make grade-bench`, is gone, because sign-off's own bench now runs at 909 ps
-on vectors written for it. `build/` may be a link to a cache folder.
+Release 1.4's RTL, model, benches and vectors are release 1.3.1's with
+`eco/release_1_4.patch` applied to a copy in `build/eco14/`, so the
+committed sources build release 1.3.1. `build/` may be a link to a cache
+folder.
 
 ## Documents and views
 
@@ -92,17 +95,16 @@ notes list them.
 ## Releases
 
 Each release is the commit whose message begins "Release" and its number:
-1.0 (`1a91acd`), 1.1 (`b8c48ef`), 1.2 (`1928e64`), 1.3 (`e85971e`) and
-1.3.1 (`3320017`). Release 1.3.1 keeps release 1.3's layout and runs the
-bench at each grade's period. Release 1.3 made the lane sum two cycles and
-closed a new layout at 909 ps. Release 1.2 added the SRAM and register
-clock gates and the spare cells, and release 1.1 was a functional ECO of
-release 1.0's routed layout. The integration notes and run records 011 to
-018 give each release's changes and figures. To rebuild an earlier release,
-clone it into a folder of its own, where sign-off finds no lock, check out
-its commit and run `make signoff` with an empty `build/`. Release 1.3's
-commit built that way gave this layout byte for byte (run 018), and `make
-views-compare` rebuilds release 1.2 in the same way.
+1.0 (`1a91acd`), 1.1 (`b8c48ef`), 1.2 (`1928e64`), 1.3 (`e85971e`), 1.3.1
+(`3320017`) and 1.4. Release 1.4 is a metal-only ECO of release 1.3.1's
+layout, and this commit builds both. Release 1.3.1 kept release 1.3's layout
+and ran the bench at each grade's period. Release 1.3 made the lane sum two
+cycles and closed a new layout at 909 ps. Release 1.2 added the SRAM and
+register clock gates and the spare cells, and release 1.1 was a functional
+ECO of release 1.0's routed layout. The integration notes and run records
+011 to 019 give each release's changes and figures. To rebuild an earlier
+release, clone it into a folder of its own, where sign-off finds no lock,
+check out its commit and run `make signoff` with an empty `build/`.
 
 ## Open items
 
@@ -111,17 +113,18 @@ give each one.
 
 - The SRAM views are typical only, so SRAM paths, power and drop are
   estimates.
-- The `ID` register reads version 1, because the released bench expects it.
-  A metal-only change of one tie connection sets it.
-- In control logic the bench catches 18 of 20 mutants, the test-mode bench
-  one more. For the survivor, `u_sequencer.partial_valid` stuck at 1, a
-  formal check of the sequencer and rx path proved that no valid cleaned
-  beat changes in functional mode. It shows only in `clean_tdata` while
-  `clean_tvalid` is low and in test-mode adaptation, for which the bench
-  has no reference (run 018).
+- In control logic the bench catches 19 of 20 mutants in release 1.4.
+  Mutant 98 is set aside by sign-off as visible in scan only. The survivor,
+  `u_sequencer.partial_valid` stuck at 1, changes nothing used in functional
+  mode or, with release 1.4's gates, in test mode, by the formal check
+  `make proof-mutant-103`, which leaves out the rest of the core (run 019).
+- No RTL run raises `scan_en`, so the gates' test enables are checked on the
+  netlist only, and branch coverage of release 1.4 is 97.7%.
+- M1 and V1 change at 8 pin accesses, so a metal revision re-cuts seven
+  masks from M1 to M4.
 - The SRAM gates are sized before routing (review row C2), and slightly
   different tree settings moved setup by up to 20 ps and the hold buffers
-  by up to 600.
+  by up to 600 in earlier layouts.
 - No power recovery by slack was run. 5,067 of the 5,925 hold buffers sit on
   scan inputs.
 - No mutant draw with `--seed 2` was run.
