@@ -308,6 +308,32 @@ path in the ``exceptions`` check, and ``-through`` its net stopped the timer
 with a crash, so the bounds now name the other domain's SE pins as their
 endpoints.
 
+Fresh clones
+------------
+
+Run ``final14``: ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+the release commit ``4972625``, beside the lock, with an empty ``build/`` and
+``HOME``, in 78 minutes. Release 1.3.1's layout was rebuilt byte for byte
+(final DEF and GDS), and release 1.4's final DEF and GDS equal those of runs
+``eco14`` and ``eco14g``::
+
+    == summary of release 1.3.1
+    16 passed, 0 failed
+    SIGNOFF PASS tuba_tlc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tuba_tlc_1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    == summary of release 1.4
+    18 passed, 0 failed
+    SIGNOFF PASS tuba_tlc_eco14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tuba_tlc_eco14_1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars passed with nothing open, and the record check compared
+every figure with ``runs/signoff.csv``. ``make ci`` (``.ci/run``) in another
+fresh clone of ``4972625``, with an empty ``HOME``, passed 25 of 25 in
+15 min 53 s; the patched copy's bench, coverage and mutants took 149 s at
+1.0 GHz. A first CI run on an earlier commit never ended: in an empty build
+folder the copy's cell-model rule called itself through the make that it
+started, and the fix (``bacaba9``) came before the release commit.
+
 Not run or not checked
 ----------------------
 

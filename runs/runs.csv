@@ -65,3 +65,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019_release_1_4,2026-12-22,b324724,signoff,111.5,0.0,13.8,0,0,11175,eco14: release 1.4 at 1.0 GHz on release 1.3.1's layout with 22 edited nets; SIGNOFF PASS with 29 checks and the record written; shift setup +833.7 ps and hold +12.6 ps with scan_en timed; 23.133 mW; IR 0.18%; control mutants 19 of 20 by the bench alone
 019_release_1_4,2026-12-22,b324724,signoff,40.0,0.0,13.8,0,0,11175,eco14g: release 1.4 at the 909 ps grade on the same layout; SIGNOFF PASS with 29 checks and the record written; shift setup +742.7 ps and hold +12.6 ps; 24.735 mW; IR 0.20%; 275.03 Msps
 019_release_1_4,2026-12-22,76be6cc,formal,,,,,,,proof103: make proof-mutant-103 and its three other cases; mutant 103 proved invisible in functional mode (436 s) and in test mode with release 1.4's gates (450 s); counterexamples for release 1.3.1's test mode (29 s) and for partial_valid stuck at 0 (175 s)
+019_release_1_4,2026-12-22,4972625,signoff,111.5,0.0,13.8,0,0,11175,final14: make signoff SIGNOFF_FLAGS=--release in a fresh clone of the release commit beside the lock; release 1.3.1's layout byte for byte and release 1.4's equal to eco14's; 16 of 16 and 18 of 18 own steps; all four configurations SIGNOFF PASS with 30 checks and the release bars; 78 min; make ci on 4972625 25 of 25 in 15 min 53 s

@@ -23,9 +23,13 @@ to M4. Runs `eco14` (1.0 GHz) and `eco14g` (909 ps) on commit `b324724`
 gave SIGNOFF PASS with 29 checks each; figures below come from them, and
 release 1.3.1's, where given, from its runs `r1000` and `r1100` on the same
 layout. See [runs/019_release_1_4.rst](runs/019_release_1_4.rst) and
-`runs/signoff.csv`. `make signoff` with the release bars in a fresh clone of
-the release commit is the check still to come, recorded in run 019 when made.
-Open are the known points at the end, none of which a sign-off check fails
+`runs/signoff.csv`. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+of the release commit `4972625`, with empty `build/` and `HOME` beside the
+lock (run `final14`, 78 min), rebuilt release 1.3.1's layout byte for byte
+and release 1.4's as in these runs, passed all 16 steps of release 1.3.1 and
+all 18 of release 1.4, and gave SIGNOFF PASS with 30 checks, the release
+bars and the record under all four configurations. `make ci` in a fresh
+clone of that commit passed 25 of 25 in 15 min 53 s. Open are the known points at the end, none of which a sign-off check fails
 on.
 
 ## Targets
@@ -96,7 +100,7 @@ notes list them.
 
 Each release is the commit whose message begins "Release" and its number:
 1.0 (`1a91acd`), 1.1 (`b8c48ef`), 1.2 (`1928e64`), 1.3 (`e85971e`), 1.3.1
-(`3320017`) and 1.4. Release 1.4 is a metal-only ECO of release 1.3.1's
+(`3320017`) and 1.4 (`4972625`). Release 1.4 is a metal-only ECO of release 1.3.1's
 layout, and this commit builds both. Release 1.3.1 kept release 1.3's layout
 and ran the bench at each grade's period. Release 1.3 made the lane sum two
 cycles and closed a new layout at 909 ps. Release 1.2 added the SRAM and
