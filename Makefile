@@ -35,7 +35,7 @@ export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export NETLIST
 
-.PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-release signoff-run signoff-timing picture failing-groups timing-groups \
+.PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-run signoff-timing picture failing-groups timing-groups \
 	check-floorplan check-floorplan-fails early hold-buffer-table FORCE
 .DELETE_ON_ERROR:
 
@@ -215,8 +215,7 @@ $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIE
 # Port-slack table and the checks of the views
 include scripts/views.mk
 
-# Release 1.4 and its checks
-include eco/eco.mk
+# Scan capture, run comparison and formal checks
 include tests/scan/capture.mk
 include scripts/compare.mk
 include tests/formal/formal.mk
@@ -256,10 +255,12 @@ timing-groups:
 # Both grades' configurations judge the one layout, each in a run of its own.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_STEPS := signoff-run signoff-run-1100mhz vectors-current bench-period-fails scan-sim xprop-sim slvt-share port-slack-view check-floorplan \
-	views-check liberty-slack placement-table hold-buffer-table worst-paths views-compare views-compare-fails
+	views-check liberty-slack placement-table hold-buffer-table worst-paths views-compare views-compare-fails \
+	scan-capture-sim scan-capture-sim-fails gate-enables gate-enables-fails timing-compare-fails
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(foreach grade,$(GRADES),$(LOGS)/signoff_$(grade).log)
-ROUTED_LAYOUT := VERIFY_NETLIST=$(BUILD)/final.v FLOORPLAN_PLACED_DEF=$(BUILD)/final.def SHARE_DEF=$(BUILD)/final.def
+ROUTED_LAYOUT := VERIFY_NETLIST=$(BUILD)/final.v FLOORPLAN_PLACED_DEF=$(BUILD)/final.def SHARE_DEF=$(BUILD)/final.def \
+	COMPARE_BEFORE=$(SIGNOFF_OUT)
 
 define signoff_grade
 .PHONY: $(1)
@@ -289,15 +290,8 @@ echo "$$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-# Both releases are signed off, each whatever the other gave.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco14 || status=1; \
-	exit $$status
-
-signoff-release: views
-	@$(call run_steps,$(SIGNOFF_STEPS),$(ROUTED_LAYOUT),release 1.3.1,$(SIGNOFF_LOGS))
+signoff: views
+	@$(call run_steps,$(SIGNOFF_STEPS),$(ROUTED_LAYOUT),release 1.5,$(SIGNOFF_LOGS))
 
 # Picture of the placed layout
 picture: $(BUILD)/layout.png

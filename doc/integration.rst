@@ -125,11 +125,11 @@ register reads version 2 (0x544C_0206), and every clock gate takes
 ``scan_en`` as its test enable instead of ``test_mode``. No pin, cell, place,
 clock tree or layer from M5 up changed, so the LEF abstract equals release
 1.3.1's byte for byte and the top's floorplan, grid and clock balance stand
-as they are. ``make eco14`` builds the layout under ``build/eco14/flow`` and
-``make eco14-views`` its views under ``build/eco14/views``, with the
-constraints and port-slack tables named ``tuba_tlc_eco14`` (1.0 GHz) and
-``tuba_tlc_eco14_1100mhz`` (the grade). ``make eco14-views-compare`` sets
-them beside release 1.3.1's:
+as they are. In its release commit ``4972625``, ``make eco14`` builds the
+layout under ``build/eco14/flow`` and ``make eco14-views`` its views under
+``build/eco14/views``, with the constraints and port-slack tables named
+``tuba_tlc_eco14`` (1.0 GHz) and ``tuba_tlc_eco14_1100mhz`` (the grade).
+``make eco14-views-compare`` sets them beside release 1.3.1's:
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +482,7 @@ release 1.3.1 test mode opens every clock gate, the SRAM gates too, so every
 gated flip-flop shifts and captures. In release 1.4 ``scan_en`` opens them,
 so every gated flip-flop still shifts, and in a capture cycle only the groups
 whose gates are enabled load. ``make scan-capture-sim`` loads, captures with
-``scan_en`` low and unloads the release 1.4 netlist, and checks that the
+``scan_en`` low and unloads the routed netlist, and checks that the
 flip-flops of 19 closed gates unload exactly what was loaded.
 
 Bring-up sequence
@@ -590,7 +590,7 @@ Known points
 - Up to release 1.3.1 every clock gate's test enable is ``test_mode``, so
   no scan capture exercises a functional enable (review row Q5). Release 1.4
   moves it to ``scan_en``. In RTL no run raises ``scan_en``, so the gates'
-  test enables are checked only on the netlist (``make eco14-gate-enables``),
+  test enables are checked only on the netlist (``make gate-enables``),
   and a load condition lost behind a gate shows in no RTL run (the drawn
   mutant 98 of that kind is set aside by sign-off as visible in scan only).
 - In the four-state reset simulation ``scan_out`` in test mode is checked

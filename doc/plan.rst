@@ -1126,20 +1126,20 @@ run at each grade's own clk_core period on vectors written for it.
 
 Release 1.4 is a metal-only ECO of release 1.3.1's finished layout. The
 ``ID`` register reads version 2, and every clock gate takes ``scan_en`` as
-its test enable (Clock gating and test). ``make eco14`` builds it from
-release 1.3.1's database, which ``make gds`` still builds byte for byte.
+its test enable (Clock gating and test). Like the earlier releases, it is
+rebuilt from its release commit.
+
+Release 1.5 is a new layout of release 1.4's function (see Release 1.5).
 
 Release 1.4: metal-only ECO
 ---------------------------
 
 The change is made in the wires alone. Every cell keeps its master, place and
 orientation, the fill stays, and no layer from M5 up changes, so the clock
-trunks on M5 to M7 and the power grid are those of release 1.3.1. The RTL,
-model and test changes are the patch ``eco/release_1_4.patch``, which make
-applies to a copy under ``build/eco14``: the RTL takes the same two changes,
-the model the new version, and the copy's generator writes its vectors again.
-Only the ``ID`` reads of the ``apb_map`` and ``bank_reset`` runs change, at
-both periods.
+trunks on M5 to M7 and the power grid are those of release 1.3.1. The RTL
+takes the same two changes, the reference model the new version, and the
+generator writes the vectors again. Only the ``ID`` reads of the ``apb_map``
+and ``bank_reset`` runs change, at both periods.
 
 Changes
 ~~~~~~~
@@ -1175,21 +1175,21 @@ So 31 pins move and all 74 gates, the four SRAM gates among them, take
 Method
 ~~~~~~
 
-``eco/wires.py`` finds the moves by query: it follows the ``test_mode`` tree
-from its port through the buffers, takes a buffer whose whole load is gate
-enables as one pin, and picks for each moved pin the nearest wire of the
-``scan_en`` tree on M2 to M4 with a free span of at least 0.1 um, at least
-0.1 um from any other shape of that net, so that a new via keeps the cut
-spacing from the old ones. On each net that loses pins it cuts the wire that
-served only those pins, below M5. Where a kept landing of a via would fall
-under the layer's minimum area, the wire beside it is kept, or only its
-metal on that layer where the rest reached a departed pin.
+The ECO script of the release commit finds the moves by query: it follows the
+``test_mode`` tree from its port through the buffers, takes a buffer whose
+whole load is gate enables as one pin, and picks for each moved pin the
+nearest wire of the ``scan_en`` tree on M2 to M4 with a free span of at least
+0.1 um, at least 0.1 um from any other shape of that net, so that a new via
+keeps the cut spacing from the old ones. On each net that loses pins it cuts
+the wire that served only those pins, below M5. Where a kept landing of a via
+would fall under the layer's minimum area, the wire beside it is kept, or
+only its metal on that layer where the rest reached a departed pin.
 
 The router then runs on a scratch copy of the layout in which every other
 wire, the held rest of each receiving net included, is special wiring that it
 keeps and routes around. Each moved pin is a net of its own with a target on
 its chosen wire, and the router connects the two on M2 to M4. The new wires
-are spliced into the receiving nets, and ``eco/finish.tcl`` writes the edited
+are spliced into the receiving nets, and the last step writes the edited
 nets into release 1.3.1's own database, so that every other object keeps its
 order and attributes. It adds no fill, because the start was filled.
 
@@ -1220,9 +1220,9 @@ given up.
 Masks
 ~~~~~
 
-``make eco14-mask-table`` compares the GDS of both releases shape by shape.
-A metal revision re-cuts the seven masks from M1 to M4 below; every base
-layer, V4 and every layer from M5 up is unchanged. M1 and V1 change only at
+The GDS files of both releases were compared shape by shape. A metal
+revision re-cuts the seven masks from M1 to M4 below; every base layer, V4
+and every layer from M5 up is unchanged. M1 and V1 change only at
 8 of the 26 pins where the router placed a new cut, because it reached them
 at another access point than the old wire did.
 
@@ -1273,3 +1273,17 @@ Release 1.4 needs no buffer and uses no spare. The version bits take the two
 tie cells that already drive them, and the gates' enables reuse the buffers
 of the ``test_mode`` tree that drove only gates. All 780 spare cells in 60
 groups are left.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of release 1.4's function. Its RTL is release
+1.3.1's with release 1.4's change folded in: the ``ID`` register reads
+0x544C_02LL (version 2), and every clock gate, the SRAM gates among them, takes
+``scan_en`` as its test enable. The reference model, the vector generator
+and the test-mode testbench are release 1.4's. The RTL freezes at the fold
+commit.
+
+The version bits keep their own tie cells and the spare cells stay in the
+layout, so that a later release can again change the version, or mend a
+fault, in metal alone.

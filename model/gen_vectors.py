@@ -1563,9 +1563,10 @@ def wrap(run):
     status_reads(run, stop + cycles(QUIET_NS))
 
 
-# Test mode opens the tap gates, so taps take a write in every slot and only estimates of zero are known.
-# Antennas 0 and 1 therefore only receive and stay unanchored, antennas 2 and 3 only transmit, and antenna 2
-# receives just its first and second beat at the end.
+# Up to release 1.3.1 test mode opened the tap gates, so taps took a write in every slot and only estimates of
+# zero were known. The run keeps that traffic, so that its vectors serve both releases: antennas 0 and 1 only
+# receive and stay unanchored, antennas 2 and 3 only transmit, and antenna 2 receives just its first and second
+# beat at the end.
 def test_mode(run):
     standard(run)
 

@@ -437,7 +437,7 @@ class Bank:
         address &= 0xFFC
         status = self.status
         if address == ID:
-            return 0x544C_0100 | self.length, False
+            return 0x544C_0200 | self.length, False
         if address == THRESHOLD:
             return self.threshold, False
         # REANCHOR is mapped, so a read returns zero without an error

@@ -2,7 +2,7 @@
 module tlc_basis (
     input clk,
     input reset,
-    input test_mode,
+    input scan_en,
     input in_valid,
     input [1:0] in_antenna,
     input signed [15:0] in_x1_i,
@@ -37,7 +37,7 @@ generate
         tlc_clock_gate u_stage_gate (
             .clk         (clk),
             .enable      (stage_load[gate] | reset),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gated_clk   (stage_clock[gate])
         );
     end
@@ -375,7 +375,7 @@ generate
         tlc_clock_gate u_coefficient_gate (
             .clk         (clk),
             .enable      (coefficient_write | reset),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gated_clk   (coefficient_clock)
         );
 

@@ -4,7 +4,7 @@ module tlc_cdc_handshake #(
     parameter GATE_SEND = 0,
     parameter GATE_RECEIVE = 0
 ) (
-    input  wire             test_mode,
+    input  wire             scan_en,
 
     input  wire             send_clk,
     input  wire             send_reset,
@@ -56,7 +56,7 @@ module tlc_cdc_handshake #(
             tlc_clock_gate u_held_gate (
                 .clk         (send_clk),
                 .enable      (send_taken | send_reset),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (held_clock)
             );
         end else begin : send_free
@@ -109,7 +109,7 @@ module tlc_cdc_handshake #(
             tlc_clock_gate u_word_gate (
                 .clk         (receive_clk),
                 .enable      (receive_new | receive_reset),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (word_clock)
             );
         end else begin : receive_free

@@ -2,7 +2,7 @@
 module tlc_lms_lane (
     input  wire        clk,
     input  wire        reset,
-    input  wire        test_mode,
+    input  wire        scan_en,
     input  wire        step_load,
     input  wire [3:0]  step_mu,
     input  wire [31:0] error,
@@ -44,7 +44,7 @@ module tlc_lms_lane (
     tlc_clock_gate u_step_gate (
         .clk         (clk),
         .enable      (step_load | reset),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (step_clock)
     );
 

@@ -2,7 +2,7 @@
 module tlc_mac_lane (
     input  wire        clk,
     input  wire        reset,
-    input  wire        test_mode,
+    input  wire        scan_en,
     input  wire        read_valid,
     input  wire        read_first,
     input  wire [31:0] tap,
@@ -54,7 +54,7 @@ module tlc_mac_lane (
     tlc_clock_gate u_lane_gate (
         .clk         (clk),
         .enable      (read_valid | operand_valid | part_valid | product_valid | reset),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (lane_clock)
     );
 

@@ -4,7 +4,7 @@ module tlc_regfile #(
 ) (
     input  wire                       clk,
     input  wire                       reset,
-    input  wire                       test_mode,
+    input  wire                       scan_en,
 
     input  wire [FIR_LENGTH*8-1:0]    lms_select,
     input  wire                       lms_write,
@@ -50,7 +50,7 @@ module tlc_regfile #(
             tlc_clock_gate u_staged_gate (
                 .clk         (clk),
                 .enable      (staged_write | reset),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (staged_clock)
             );
 
@@ -120,14 +120,14 @@ module tlc_regfile #(
                 tlc_clock_gate u_tap_gate (
                     .clk         (clk),
                     .enable      (tap_enable | reset),
-                    .test_enable (test_mode),
+                    .test_enable (scan_en),
                     .gated_clk   (tap_clock)
                 );
 
                 tlc_clock_gate u_window_gate (
                     .clk         (clk),
                     .enable      (window_enable | reset),
-                    .test_enable (test_mode),
+                    .test_enable (scan_en),
                     .gated_clk   (window_clock)
                 );
 

@@ -2,7 +2,7 @@
 module tlc_rx_path (
     input  wire         clk,
     input  wire         reset,
-    input  wire         test_mode,
+    input  wire         scan_en,
 
     input  wire [31:0]  rx_tdata,
     input  wire [1:0]   rx_tuser,
@@ -210,14 +210,14 @@ module tlc_rx_path (
             tlc_clock_gate u_power_gate (
                 .clk         (clk),
                 .enable      (power_write | reset),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (power_clock)
             );
 
             tlc_clock_gate u_estimate_gate (
                 .clk         (clk),
                 .enable      (estimate_write | reset),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (estimate_clock)
             );
 

@@ -4,7 +4,7 @@ module tlc_sequencer #(
 ) (
     input  wire                           clk,
     input  wire                           reset,
-    input  wire                           test_mode,
+    input  wire                           scan_en,
 
     input  wire [83:0]                    config_word,
     input  wire                           config_valid,
@@ -146,7 +146,7 @@ module tlc_sequencer #(
     tlc_clock_gate u_shadow_gate (
         .clk         (clk),
         .enable      (config_valid | reset),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (shadow_clock)
     );
 
@@ -246,7 +246,7 @@ module tlc_sequencer #(
             tlc_clock_gate u_state_gate (
                 .clk         (clk),
                 .enable      (state_write | reset),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (state_clock)
             );
 

@@ -1,7 +1,7 @@
 // History SRAM, 256 words of 64 bits
 module tlc_sram_256x64 (
     input  wire        clk,
-    input  wire        test_mode,
+    input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
     input  wire [7:0]  address,
@@ -19,7 +19,7 @@ module tlc_sram_256x64 (
     tlc_clock_gate u_memory_gate (
         .clk         (clk),
         .enable      (enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (memory_clock)
     );
 

@@ -2,7 +2,7 @@
 module tlc_tx_intake (
     input  wire        clk,
     input  wire        reset,
-    input  wire        test_mode,
+    input  wire        scan_en,
 
     input  wire [63:0] tx_tdata,
     input  wire [1:0]  tx_tuser,
@@ -101,28 +101,28 @@ module tlc_tx_intake (
     tlc_clock_gate u_fetch_gate (
         .clk         (clk),
         .enable      (read_request | reset),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (fetch_clock)
     );
 
     tlc_clock_gate u_locate_gate (
         .clk         (clk),
         .enable      (fetch_valid | reset),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (locate_clock)
     );
 
     tlc_clock_gate u_pick_gate (
         .clk         (clk),
         .enable      (locate_valid | reset),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (pick_clock)
     );
 
     tlc_clock_gate u_basis_gate (
         .clk         (clk),
         .enable      (pick_valid | reset),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (basis_clock)
     );
 
@@ -174,7 +174,7 @@ module tlc_tx_intake (
             tlc_clock_gate u_history_gate (
                 .clk         (clk),
                 .enable      (history_load | reset),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (history_clock)
             );
 
@@ -239,7 +239,7 @@ module tlc_tx_intake (
 
     tlc_sram_256x64 u_history_0 (
         .clk        (clk),
-        .test_mode  (test_mode),
+        .scan_en    (scan_en),
         .enable     (memory_enable[0]),
         .write      (memory_write[0]),
         .address    (memory_address[0]),
@@ -249,7 +249,7 @@ module tlc_tx_intake (
 
     tlc_sram_256x64 u_history_1 (
         .clk        (clk),
-        .test_mode  (test_mode),
+        .scan_en    (scan_en),
         .enable     (memory_enable[1]),
         .write      (memory_write[1]),
         .address    (memory_address[1]),
@@ -259,7 +259,7 @@ module tlc_tx_intake (
 
     tlc_sram_256x64 u_history_2 (
         .clk        (clk),
-        .test_mode  (test_mode),
+        .scan_en    (scan_en),
         .enable     (memory_enable[2]),
         .write      (memory_write[2]),
         .address    (memory_address[2]),
@@ -269,7 +269,7 @@ module tlc_tx_intake (
 
     tlc_sram_256x64 u_history_3 (
         .clk        (clk),
-        .test_mode  (test_mode),
+        .scan_en    (scan_en),
         .enable     (memory_enable[3]),
         .write      (memory_write[3]),
         .address    (memory_address[3]),

@@ -183,7 +183,7 @@ module tuba_tlc #(
         .GATE_SEND    (0),
         .GATE_RECEIVE (1)
     ) u_cdc_config (
-        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .send_clk      (pclk),
         .send_reset    (bank_end_reset),
         .send_request  (config_request),
@@ -201,7 +201,7 @@ module tuba_tlc #(
         .GATE_SEND    (1),
         .GATE_RECEIVE (0)
     ) u_cdc_status (
-        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .send_clk      (clk_core),
         .send_reset    (core_end_reset),
         .send_request  (1'b1),
@@ -220,7 +220,7 @@ module tuba_tlc #(
     tlc_rx_path u_rx_path (
         .clk              (clk_core),
         .reset            (core_reset),
-        .test_mode        (test_mode),
+        .scan_en          (scan_en),
         .rx_tdata         (rx_tdata),
         .rx_tuser         (rx_tuser),
         .rx_tvalid        (rx_tvalid),
@@ -244,7 +244,7 @@ module tuba_tlc #(
     tlc_tx_intake u_tx_intake (
         .clk            (clk_core),
         .reset          (core_reset),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .tx_tdata       (tx_tdata),
         .tx_tuser       (tx_tuser),
         .tx_tvalid      (tx_tvalid),
@@ -272,7 +272,7 @@ module tuba_tlc #(
     tlc_basis u_basis (
         .clk         (clk_core),
         .reset       (core_reset),
-        .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .in_valid    (basis_valid),
         .in_antenna  (basis_antenna),
         .in_x1_i     (basis_word[15:0]),
@@ -295,7 +295,7 @@ module tuba_tlc #(
     ) u_sequencer (
         .clk                  (clk_core),
         .reset                (core_reset),
-        .test_mode            (test_mode),
+        .scan_en              (scan_en),
         .config_word          (shadow_word),
         .config_valid         (shadow_valid),
         .ready                (ready),
@@ -342,7 +342,7 @@ module tuba_tlc #(
     ) u_regfile (
         .clk           (clk_core),
         .reset         (core_reset),
-        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .lms_select    (lms_select),
         .lms_write     (lms_write),
         .lms_clear     (lms_clear),
@@ -366,7 +366,7 @@ module tuba_tlc #(
             tlc_mac_lane u_mac_lane (
                 .clk        (clk_core),
                 .reset      (core_reset),
-                .test_mode  (test_mode),
+                .scan_en    (scan_en),
                 .read_valid (mac_valid),
                 .read_first (mac_first),
                 .tap        (mac_tap[32*lane +: 32]),
@@ -378,7 +378,7 @@ module tuba_tlc #(
             tlc_lms_lane u_lms_lane (
                 .clk       (clk_core),
                 .reset     (core_reset),
-                .test_mode (test_mode),
+                .scan_en   (scan_en),
                 .step_load (step_load),
                 .step_mu   (step_mu),
                 .error     (error),

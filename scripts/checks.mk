@@ -15,8 +15,7 @@ layout = $(MAKE) --no-print-directory $(BUILD)/$(1) && mkdir -p $(CHECK_LOGS)
 CI_STEPS := grade-design grade-design-fails signoff-ci signoff-ci-1100mhz bench-test-mode-fails vectors-current bench-period-fails \
 	flow-check flow-check-fails \
 	equivalence equivalence-fails early-ci early-ci-1100mhz \
-	check-floorplan check-floorplan-fails slvt-share slvt-share-fails port-slack port-slack-fails \
-	eco14-sources signoff-ci-eco14 signoff-ci-eco14-1100mhz eco14-vector-diff eco14-vector-diff-fails eco14-test-mode-fails
+	check-floorplan check-floorplan-fails slvt-share slvt-share-fails port-slack port-slack-fails
 
 ci:
 	@passed=0; failed=0; failures=""; index=0; started=$$(date +%s); \

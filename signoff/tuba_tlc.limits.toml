@@ -104,3 +104,10 @@ max = 21018
 [[goal]]
 figure = "power_mw"
 max = 28.0
+
+# Cell area from release 1.5 on: release 1.4's 8,273.9 um2 less most of its
+# 472.6 um2 of hold buffers, with at most 2,000 left at BUFx2 size, and
+# 100 um2 for a new synthesis of the same function
+[[goal]]
+figure = "cell_area_um2"
+max = 8050

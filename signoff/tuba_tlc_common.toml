@@ -19,9 +19,9 @@ reason = "the ECO stage only adds buffers and resizes cells on the routed layout
 name = "fakeram_256x64"
 
 # Test mode bench
-# It runs all four antennas with test_mode high and scan_en low, where every clock gate is open,
-# so a load condition lost behind a gate shows in the pairing. It is a bench of its own because
-# the main one already has the twelve runs that a bench may have.
+# It runs all four antennas with test_mode high and scan_en low, where every clock gate follows
+# its enable, and checks the version and that a frozen antenna's taps hold. It is a bench of its
+# own because the main one already has the twelve runs that a bench may have.
 [[extra_bench]]
 top = "tuba_tlc_test_mode_tb"
 files = ["tb/tuba_tlc_test_mode_tb.sv"]

@@ -14,7 +14,9 @@ module tuba_tlc_test_mode_tb;
 
   // Antenna settings
   localparam logic [31:0] ANT_CFG_RESET = 32'h0000_8800;
+  localparam logic [31:0] ANT_CFG_FREEZE_TAPS = 32'h0001_0000;
   localparam int DELAY [0:3] = '{3, 6, 9, 12};
+  localparam int FROZEN_ANTENNA = 1;
 
   // Traffic plan in rounds of 16 cycles
   localparam int LEAD_ROUNDS = 4;
@@ -140,12 +142,14 @@ module tuba_tlc_test_mode_tb;
     logic [1:0] antenna;
     logic [31:0] data;
     bit data_known;
+    bit frozen;
     string kind;
   } expected_beat_t;
   expected_beat_t expected [$];
   int beats_sent = 0;
   int beats_checked = 0;
   int data_checked = 0;
+  int frozen_checked = 0;
 
   task automatic report_error(string text);
     error_count++;
@@ -159,8 +163,8 @@ module tuba_tlc_test_mode_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("[cycle %0d] run %s done: %0d of %0d cleaned beats checked, %0d of them with data, %0d errors",
-             cycle, test_name, beats_checked, beats_sent, data_checked, error_count);
+    $display("[cycle %0d] run %s done: %0d of %0d cleaned beats checked, %0d of them with data, %0d of the frozen antenna, %0d errors",
+             cycle, test_name, beats_checked, beats_sent, data_checked, frozen_checked, error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -170,6 +174,10 @@ module tuba_tlc_test_mode_tb;
     end
     $finish;
   endtask
+
+  function automatic logic [31:0] antenna_setting(int antenna);
+    return ANT_CFG_RESET | 32'(DELAY[antenna]) | (antenna == FROZEN_ANTENNA ? ANT_CFG_FREEZE_TAPS : 32'h0);
+  endfunction
 
   function automatic logic [63:0] next_noise(logic [63:0] value);
     value = value ^ (value << 13);
@@ -250,6 +258,13 @@ module tuba_tlc_test_mode_tb;
     after_drop[antenna] = 1'b0;
     previous_first[antenna] = first;
 
+    // Expect zero estimates on the frozen antenna
+    // Its taps are frozen from the first set after the core reset, so they
+    // stay zero unless a tap write gets past the closed gate.
+    entry.frozen = (antenna == FROZEN_ANTENNA);
+    if (entry.frozen)
+      zero_estimate = 1'b1;
+
     // A zero estimate leaves the sample as it came, because sat(r - 0) is r
     entry.due_cycle = cycle + 2;
     entry.receive_cycle = cycle;
@@ -321,9 +336,12 @@ module tuba_tlc_test_mode_tb;
                                  entry.kind, entry.receive_cycle, clean_tuser, entry.antenna));
         if (entry.data_known) begin
           data_checked++;
+          if (entry.frozen)
+            frozen_checked++;
           if (clean_tdata !== entry.data)
-            report_error($sformatf("%s beat of antenna %0d from cycle %0d: cleaned data %08h, expected %08h",
-                                   entry.kind, entry.antenna, entry.receive_cycle, clean_tdata, entry.data));
+            report_error($sformatf("%s beat of %s %0d from cycle %0d: cleaned data %08h, expected %08h",
+                                   entry.kind, entry.frozen ? "frozen antenna" : "antenna", entry.antenna,
+                                   entry.receive_cycle, clean_tdata, entry.data));
         end
       end
     end
@@ -534,8 +552,8 @@ module tuba_tlc_test_mode_tb;
 
     // Check the identity and wait for the core to become ready
     apb_read(ADDRESS_ID, data);
-    if (data[31:8] !== 24'h544C_01 || !(data[7:0] inside {8'd4, 8'd6, 8'd8}))
-      report_error($sformatf("ID reads %08h", data));
+    if (data[31:8] !== 24'h544C_02 || !(data[7:0] inside {8'd4, 8'd6, 8'd8}))
+      report_error($sformatf("ID reads %08h, expected 544c02 and a length of 4, 6 or 8", data));
     for (int poll = 0; poll < READY_POLLS; poll++) begin
       apb_read(ADDRESS_STATE, data);
       if (data[9] === 1'b1)
@@ -546,17 +564,17 @@ module tuba_tlc_test_mode_tb;
     $display("[cycle %0d] core ready", cycle);
     apb_expect(ADDRESS_FLAGS, 32'hFFFF_FFFF, 32'h0, "FLAGS before traffic");
 
-    // Give each antenna its own delay
+    // Give each antenna its own delay and freeze the taps of one
     for (int antenna = 0; antenna < 4; antenna++)
-      apb_write(ADDRESS_ANT_CFG + 12'(4 * antenna), ANT_CFG_RESET | 32'(DELAY[antenna]));
+      apb_write(ADDRESS_ANT_CFG + 12'(4 * antenna), antenna_setting(antenna));
     for (int antenna = 0; antenna < 4; antenna++)
-      apb_expect(ADDRESS_ANT_CFG + 12'(4 * antenna), 32'hFFFF_FFFF, ANT_CFG_RESET | 32'(DELAY[antenna]),
+      apb_expect(ADDRESS_ANT_CFG + 12'(4 * antenna), 32'hFFFF_FFFF, antenna_setting(antenna),
                  $sformatf("ANT_CFG[%0d]", antenna));
     settle_config(config_set);
     for (int antenna = 0; antenna < 4; antenna++)
       set_waiting[antenna] = 1'b1;
-    $display("[cycle %0d] set %0d with delays %0d, %0d, %0d and %0d in the core",
-             cycle, config_set, DELAY[0], DELAY[1], DELAY[2], DELAY[3]);
+    $display("[cycle %0d] set %0d with delays %0d, %0d, %0d and %0d and the taps of antenna %0d frozen in the core",
+             cycle, config_set, DELAY[0], DELAY[1], DELAY[2], DELAY[3], FROZEN_ANTENNA);
 
     // Anchor every antenna and run them
     // The transmit streams lead by a few rounds, so each antenna anchors at its first receive beat.
@@ -583,6 +601,8 @@ module tuba_tlc_test_mode_tb;
     apb_write(ADDRESS_FLAGS, 32'h0000_1FFF);
     apb_expect(ADDRESS_FLAGS, 32'hFFFF_FFFF, 32'h0, "FLAGS after the clear");
 
+    if (frozen_checked == 0)
+      report_error($sformatf("no cleaned beat of the frozen antenna %0d was checked", FROZEN_ANTENNA));
     finish_run();
   end
 

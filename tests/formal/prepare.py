@@ -23,11 +23,11 @@ def edit(text, pattern, replacement, count, what):
     return result
 
 
-def move_test_enable(text, module):
-    text = edit(text, r"\.test_enable \(test_mode\)", ".test_enable (scan_en)", None,
-                f"{module}: clock gates' test enable on scan_en")
-    return edit(text, r"(\n(\s*)input\s+wire(\s+)test_mode,)", r"\1\n\2input  wire\3scan_en,", 1,
-                f"{module}: scan_en port")
+def gates_on_test_mode(text, module):
+    text = edit(text, r"\.test_enable \(scan_en\)", ".test_enable (test_mode)", None,
+                f"{module}: clock gates' test enable on test_mode")
+    return edit(text, r"(\n\s*input\s+wire\s+)scan_en,", r"\1test_mode,", 1,
+                f"{module}: scan_en port renamed test_mode")
 
 
 def cut_squares(text):
@@ -54,7 +54,8 @@ def main():
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--pair", default="tests/formal/receive_pair.v")
     parser.add_argument("--clock-gate-model", default="tb/models/ICGx1_ASAP7_75t_L.v")
-    parser.add_argument("--release", choices=["1.3.1", "1.4"], required=True)
+    parser.add_argument("--gate-enable", choices=["scan_en", "test_mode"], required=True,
+                        help="test enable of the clock gates: scan_en as in rtl, or test_mode as in release 1.3.1")
     parser.add_argument("--mutation", choices=sorted(MUTATIONS), required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -62,12 +63,12 @@ def main():
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    # Copy the modules, with the release's gate change
+    # Copy the modules, with the gates' test enable
     sources = {}
     for module in MODULES:
         text = (pathlib.Path(arguments.rtl) / f"{module}.v").read_text()
-        if arguments.release == "1.4" and module in GATED_MODULES:
-            text = move_test_enable(text, module)
+        if arguments.gate_enable == "test_mode" and module in GATED_MODULES:
+            text = gates_on_test_mode(text, module)
         if module == "tlc_rx_path":
             text = cut_squares(text)
         sources[module] = text
@@ -87,7 +88,7 @@ def main():
 
     for module, text in sources.items():
         (out / f"{module}.v").write_text(text)
-    print(f"prepare: release {arguments.release}, {arguments.mutation}, copies in {out}")
+    print(f"prepare: gates on {arguments.gate_enable}, {arguments.mutation}, copies in {out}")
 
 
 if __name__ == "__main__":

@@ -63,10 +63,10 @@ module receive_pair (
     wire        tap_clock;
     wire        gate_test_enable;
 
-`ifdef RELEASE_14
-    assign gate_test_enable = scan_en;
-`else
+`ifdef GATES_ON_TEST_MODE
     assign gate_test_enable = test_mode;
+`else
+    assign gate_test_enable = scan_en;
 `endif
 
     tlc_sequencer #(
@@ -74,8 +74,9 @@ module receive_pair (
     ) u_sequencer (
         .clk                  (clk),
         .reset                (reset),
+`ifdef GATES_ON_TEST_MODE
         .test_mode            (test_mode),
-`ifdef RELEASE_14
+`else
         .scan_en              (scan_en),
 `endif
         .config_word          (config_word),
@@ -121,8 +122,9 @@ module receive_pair (
     tlc_rx_path u_rx_path (
         .clk              (clk),
         .reset            (reset),
+`ifdef GATES_ON_TEST_MODE
         .test_mode        (test_mode),
-`ifdef RELEASE_14
+`else
         .scan_en          (scan_en),
 `endif
         .rx_tdata         (rx_tdata),
@@ -153,8 +155,9 @@ module receive_pair (
     tlc_lms_lane u_lms_lane (
         .clk       (clk),
         .reset     (reset),
+`ifdef GATES_ON_TEST_MODE
         .test_mode (test_mode),
-`ifdef RELEASE_14
+`else
         .scan_en   (scan_en),
 `endif
         .step_load (step_load),

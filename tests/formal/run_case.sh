@@ -1,11 +1,12 @@
 #!/bin/bash
 # One case of the mutant 103 miter
 
-# Arguments: case folder, release, mutation, test_mode, scan_en, the task that
-# gives the expected outcome (proof, counterexample or late_counterexample)
-# and for a counterexample the number of its beat schedule.
+# Arguments: case folder, the gates' test enable (scan_en or test_mode),
+# mutation, test_mode, scan_en, the task that gives the expected outcome
+# (proof, counterexample or late_counterexample) and for a counterexample the
+# number of its beat schedule.
 case_dir=$1
-release=$2
+gate_enable=$2
 mutation=$3
 test_mode=$4
 scan_en=$5
@@ -40,10 +41,10 @@ run_task() {
 # Copy the modules and write the models
 rm -rf "$case_dir"
 mkdir -p "$case_dir"
-python3 tests/formal/prepare.py --release "$release" --mutation "$mutation" --out "$case_dir/model" \
+python3 tests/formal/prepare.py --gate-enable "$gate_enable" --mutation "$mutation" --out "$case_dir/model" \
     > "$case_dir/prepare.log" 2>&1 || { cat "$case_dir/prepare.log"; report "FAIL, the copies could not be made"; exit 1; }
-report "release $release, $mutation, test_mode $test_mode, scan_en $scan_en"
-python3 tests/formal/probes.py --sources "$case_dir/model" --miter "$miter_source" --release "$release" \
+report "gates on $gate_enable, $mutation, test_mode $test_mode, scan_en $scan_en"
+python3 tests/formal/probes.py --sources "$case_dir/model" --miter "$miter_source" --gate-enable "$gate_enable" \
     --test-mode "$test_mode" --scan-en "$scan_en" --schedule "$schedule" > "$case_dir/probes.log" 2>&1
 status=$?
 grep '^probes: ' "$case_dir/probes.log"

@@ -1,102 +1,0 @@
-# Tuba-TLC sign-off settings of the release 1.4 layout
-# Both configurations of release 1.4, signoff/tuba_tlc_eco14.toml at the
-# specification's 1.0 GHz and signoff/tuba_tlc_eco14_1100mhz.toml at the
-# 1.1 GHz grade, include this file. It is not a configuration of its own.
-
-[files]
-synth = "build/eco14/synth/tuba_tlc.v"
-def = "build/eco14/flow/final.def"
-gds = "build/eco14/flow/final.gds"
-
-# Metal-only ECO of release 1.3.1's finished layout
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.4 moves pins onto other nets and routes them in M1 to M4 only, on release 1.3.1's filled layout: every cell keeps its master and place, the clock tree, pins and outline stay, and M5 and above carry the clock trunks and the grid, which are held"
-
-# Size of the change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The ECO edits 22 nets: the 3 test_mode nets that lose gate enables, the
-# 17 scan_en nets that gain them, and the 2 version nets whose loads trade
-# places. Exactly these are rerouted, and no other net.
-[[goal]]
-figure = "nets_rerouted"
-min = 22
-max = 22
-
-[[macro]]
-name = "fakeram_256x64"
-
-# Test mode bench
-# It runs all four antennas with test_mode high and scan_en low, where every clock gate follows
-# its enable, and checks the version and that a frozen antenna's taps hold. It is a bench of its
-# own because the main one already has the twelve runs that a bench may have.
-[[extra_bench]]
-top = "tuba_tlc_test_mode_tb"
-files = ["build/eco14/tb/tuba_tlc_test_mode_tb.sv"]
-plusargs = ["+test=test_mode_antennas"]
-
-# Scan is stitched in the layout flow
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops and chains are inserted after the floorplan; functional mode holds scan_en low"
-
-# Reset pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through two-stage synchronizers in each domain"
-
-# Handshake toggles
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc_config.request_toggle", "u_cdc_config.acknowledge_toggle", "u_cdc_status.request_toggle", "u_cdc_status.acknowledge_toggle"]
-reason = "two-phase request and acknowledge toggles, each through two flip-flops into the other clock"
-
-# Held word sets
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc_config.held_word", "u_cdc_status.held_word"]
-to = ["u_cdc_config.receive_word", "u_cdc_status.receive_word"]
-reason = "the held word is stable while a transfer is open, and the receiver copies it only when its synchronized request toggle differs from its acknowledge"
-
-# Unread APB inputs
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
-reason = "registers are 32-bit words, so the byte offset is ignored, and the bank gives every protection type the same access"
-
-# Clamps that no input reaches
-[[coverage.exclude]]
-module = "tlc_basis"
-text = ["square_i_rounded < -17'sd32768"]
-reason = "x1_I^2 - x1_Q^2 is at least -2^30 (x1_I = 0, x1_Q = -32768), and rnd(-2^30, 15) is exactly -32768, so the low clamp of s_I never acts"
-
-[[coverage.exclude]]
-module = "tlc_basis"
-text = ["u3_i_entry_rounded < -13'sd2048", "u3_q_entry_rounded < -13'sd2048"]
-reason = "u3 is a 16-bit value, so it is at least -32768, and the smallest rnd(u3, 4) is rnd(-32768, 4) = -2048, so the low clamp of a 12-bit window entry never acts"
-
-[[coverage.exclude]]
-module = "tlc_basis"
-text = ["decorrelated_i_entry_rounded < -13'sd2048", "decorrelated_q_entry_rounded < -13'sd2048"]
-reason = "u5' is saturated to 16 bits before the entry is formed, so the smallest rnd(u5', 4) is rnd(-32768, 4) = -2048 and the low clamp of a 12-bit window entry never acts"

@@ -13,28 +13,19 @@ the specification's 1.0 GHz and a 1.1 GHz speed grade (clk_core at 909 ps).
 
 ## Status
 
-**Release 1.4 is signed off at both grades.** It is a metal-only ECO of
-release 1.3.1's finished layout: the `ID` register reads version 2, and
-every clock gate takes `scan_en` as its test enable, so a scan capture
-exercises the gates' enables and test mode no longer writes the taps in
-every slot. No cell was added, removed, resized or moved, M5 and above are
-unchanged, the LEF equals release 1.3.1's, and 22 nets carry new wire on M1
-to M4. Runs `eco14` (1.0 GHz) and `eco14g` (909 ps) on commit `b324724`
-gave SIGNOFF PASS with 29 checks each; figures below come from them, and
-release 1.3.1's, where given, from its runs `r1000` and `r1100` on the same
-layout. See [runs/019_release_1_4.rst](runs/019_release_1_4.rst) and
-`runs/signoff.csv`. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
-of the release commit `4972625`, with empty `build/` and `HOME` beside the
-lock (run `final14`, 78 min), rebuilt release 1.3.1's layout byte for byte
-and release 1.4's as in these runs, passed all 16 steps of release 1.3.1 and
-all 18 of release 1.4, and gave SIGNOFF PASS with 30 checks, the release
-bars and the record under all four configurations. `make ci` in a fresh
-clone of that commit passed 25 of 25 in 15 min 53 s. Open are the known points at the end, none of which a sign-off check fails
-on.
+**Main carries release 1.4's function, folded into the RTL, for release
+1.5.** The `ID` register reads version 2 and every clock gate takes
+`scan_en` as its test enable, as in release 1.4, and the bench and vectors
+are release 1.4's.
+
+Release 1.4 is signed off at both grades. Its figures below remain those of
+its release commit `4972625`, with release 1.3.1's where given, and run
+record 019 and `runs/signoff.csv` hold the runs behind them. Open are the
+known points at the end, none of which a sign-off check fails on.
 
 ## Targets
 
-| Target | Limit | 1.0 GHz (`eco14`) | 1.1 GHz grade, 909 ps (`eco14g`) |
+| Target | Limit | Release 1.4 at 1.0 GHz | Release 1.4 at the 1.1 GHz grade, 909 ps |
 |---|---|---|---|
 | Metal-only change | no cell added, removed, resized or moved; M5 and above held | 0, 0, 0, 0; 22 nets rerouted, the goal's figure; M5 to M9 unchanged | the same layout |
 | Masks re-cut | the layers whose shapes differ | M1, V1, M2, V2, M3, V3, M4 | the same |
@@ -63,20 +54,16 @@ and the design tools and kit listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the RTL, bench, coverage and mutants under the four configurations (release 1.3.1 and release 1.4's patched copy, at both grades); the release 1.4 vector diff and the test-mode bench on release 1.3.1's RTL, which must fail; the grade's design file, the vectors against their generator and the benches that must fail; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan, scan, SLVT and port-slack checks |
-| `make gds` | release 1.3.1's layout under `build/flow/`: synthesis at 909 ps, floorplan, scan, placement with the spare cells, clock tree, routing, the hold ECO, fill and GDS |
-| `make eco14` | release 1.4 under `build/eco14/flow/`: the pin moves and wire cuts, the new wires with every other net held, the edited database and its GDS, from release 1.3.1's filled layout |
-| `make signoff` | from a clean checkout, both releases: the layouts, the hand-off views of both grades, the whole sign-off under each of the four configurations and the project's own steps (for release 1.4 also the LEF against release 1.3.1's, the vector diff, the benches on release 1.3.1, the gates' test enables, the scan capture, the mask table and the timing comparison); `SIGNOFF_FLAGS='--record'` renews `runs/signoff.csv` and `SIGNOFF_FLAGS='--release'` applies the release bars |
-| `make views`, `make eco14-views` | the hand-off views of release 1.3.1 under `build/views/` and of release 1.4 under `build/eco14/views/` |
-| `make eco14-views-compare`, `make eco14-mask-table` | release 1.4's views beside release 1.3.1's; the shapes per GDS layer that differ |
-| `make proof-mutant-103` | the formal check of the surviving mutant (outside CI, about 7 minutes); `-test-mode`, `-release-131-test-mode` and `-fails` run the other cases |
+| `make ci` | the test command: sign-off of the RTL, bench, coverage and mutants at both grades; the grade's design file, the vectors against their generator and the benches that must fail; the flow through global placement with its checks; equivalence of the placed netlist; the early sign-off; the floorplan, scan, SLVT and port-slack checks |
+| `make gds` | the layout under `build/flow/`: synthesis at 909 ps, floorplan, scan, placement with the spare cells, clock tree, routing, the hold ECO, fill and GDS |
+| `make signoff` | from a clean checkout: the layout, the hand-off views of both grades, the whole sign-off under both configurations and the project's own steps, among them the scan capture and the gates' test enables on the routed netlist; `SIGNOFF_FLAGS='--record'` renews `runs/signoff.csv` and `SIGNOFF_FLAGS='--release'` applies the release bars |
+| `make views` | the hand-off views under `build/views/` |
+| `make timing-compare COMPARE_BEFORE=RUN COMPARE_AFTER=RUN` | the timing of two sign-off runs by group and worst endpoint, such as release 1.4's runs against a new layout's |
+| `make proof-mutant-103` | the formal check of the surviving mutant (outside CI, about 7 minutes); `-test-mode`, `-gates-on-test-mode` and `-fails` run the other cases |
 | `make timing-groups`, `make hold-buffer-table` | setup and hold of a sign-off run by unit; the hold buffers by the pin that they serve and by unit |
 | `python3 model/gen_vectors.py [--core-period 0.909]` | the bench's vectors from the reference model, in `tests/cases/` at 1.0 ns or `tests/cases/clk_core_909ps/` at 909 ps |
 
-Release 1.4's RTL, model, benches and vectors are release 1.3.1's with
-`eco/release_1_4.patch` applied to a copy in `build/eco14/`, so the
-committed sources build release 1.3.1. `build/` may be a link to a cache
-folder.
+`build/` may be a link to a cache folder.
 
 ## Documents and views
 
@@ -100,15 +87,17 @@ notes list them.
 
 Each release is the commit whose message begins "Release" and its number:
 1.0 (`1a91acd`), 1.1 (`b8c48ef`), 1.2 (`1928e64`), 1.3 (`e85971e`), 1.3.1
-(`3320017`) and 1.4 (`4972625`). Release 1.4 is a metal-only ECO of release 1.3.1's
-layout, and this commit builds both. Release 1.3.1 kept release 1.3's layout
+(`3320017`) and 1.4 (`4972625`). Main builds release 1.5, a new layout of
+release 1.4's function, and no earlier release. Release 1.4 was a metal-only
+ECO of release 1.3.1's layout. Release 1.3.1 kept release 1.3's layout
 and ran the bench at each grade's period. Release 1.3 made the lane sum two
 cycles and closed a new layout at 909 ps. Release 1.2 added the SRAM and
 register clock gates and the spare cells, and release 1.1 was a functional
 ECO of release 1.0's routed layout. The integration notes and run records
-011 to 019 give each release's changes and figures. To rebuild an earlier
-release, clone it into a folder of its own, where sign-off finds no lock,
-check out its commit and run `make signoff` with an empty `build/`.
+011 to 019 give each release's changes and figures. Release 1.4 and every
+earlier release are built from their release commits: clone the repository
+into a folder of its own, where sign-off finds no lock, check out the
+commit and run `make signoff` with an empty `build/`.
 
 ## Open items
 
