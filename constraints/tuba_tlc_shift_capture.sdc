@@ -1,4 +1,4 @@
-# Tuba-TLC scan shift and capture mode, release 1.4
+# Tuba-TLC scan shift and capture mode
 
 # Shift mode
 source [file join [file dirname [info script]] tuba_tlc_shift.sdc]

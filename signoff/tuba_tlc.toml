@@ -14,5 +14,5 @@ vars = { CLK_CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tuba_tlc_shift.sdc"]
+sdc = ["constraints/tuba_tlc_shift_capture.sdc"]
 vars = { CLK_CORE_PERIOD_PS = "1000" }

@@ -18,5 +18,5 @@ vars = { CLK_CORE_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tuba_tlc_shift.sdc"]
+sdc = ["constraints/tuba_tlc_shift_capture.sdc"]
 vars = { CLK_CORE_PERIOD_PS = "909" }
