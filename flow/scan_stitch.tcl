@@ -75,45 +75,104 @@ if {[llength [dict keys $flops]] != [llength [dict keys $scan_chains]]} {
     error "scan flops sit on clocks [dict keys $flops], chains are planned for [dict keys $scan_chains]"
 }
 
-# Order one band of flops as a loop from the east edge
-# The upper half runs west and the lower half comes back east, each in
-# columns whose direction alternates, so a chain starts and ends near the
-# scan pins.
-proc order_band {insts column_width} {
-    set by_y [lsort -real -index 1 [lmap inst $insts { list $inst [lindex [$inst getLocation] 1] }]]
-    set half [expr {[llength $by_y] / 2}]
-    set lower [lmap pair [lrange $by_y 0 [expr {$half - 1}]] { lindex $pair 0 }]
-    set upper [lmap pair [lrange $by_y $half end] { lindex $pair 0 }]
+# Find the clock gate in front of a flop
+# Returns the gate instance, or NULL where the clock reaches the flop
+# through buffers alone.
+proc gate_of {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set source [[$iterm getNet] getFirstOutput]
+        if {$source eq "NULL"} {
+            return NULL
+        }
+        set driver [$source getInst]
+        set name [[$driver getMaster] getName]
+        if {[string match ICG* $name]} {
+            return $driver
+        } elseif {[regexp {^(BUF|INV)} $name]} {
+            set iterm [$driver findITerm A]
+        } else {
+            return NULL
+        }
+    }
+    return NULL
+}
+
+# Order the flops of one gate group from a point
+# Each step takes the nearest flop left in the group.
+proc order_group {insts here} {
+    set left [lmap inst $insts { list $inst {*}[$inst getLocation] }]
+    lassign $here x y
     set order {}
-    foreach part [list $upper $lower] westward {1 0} {
-        set keyed {}
-        foreach inst $part {
-            lassign [$inst getLocation] x y
-            set column [expr {int($x / $column_width)}]
-            if {$westward} {
-                set column [expr {-$column}]
+    while {[llength $left]} {
+        set nearest 0
+        set best ""
+        set index 0
+        foreach entry $left {
+            set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $index
             }
-            set rising [expr {($column % 2) == 0}]
-            lappend keyed [list $inst $column [expr {$rising ? $y : -$y}]]
+            incr index
         }
-        foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-            lappend order [lindex $entry 0]
-        }
+        lassign [lindex $left $nearest] inst x y
+        lappend order $inst
+        set left [lreplace $left $nearest $nearest]
     }
     return $order
 }
 
+# Centre of a list of flops
+proc centre_of {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
 # Build the chains
-set column_width [expr {round($scan_column_width * $dbu)}]
+# Each clock's flops are sorted into gate groups, known exactly from the
+# gates' loads. The groups follow one another from the scan pins, each to
+# the nearest group left, and each group is stitched whole in location
+# order, so that a chain crosses from one gate to another only where a
+# group ends. The clock's flops are then cut into chains of equal length.
+set scan_pin [[$block findBTerm "scan_in\[0\]"] getBBox]
 set chains {}
+set group_report {}
 foreach {clock count} $scan_chains {
-    set sorted [lmap pair [lsort -real -decreasing -index 1 [lmap inst [dict get $flops $clock] {
-        list $inst [lindex [$inst getLocation] 1] }]] { lindex $pair 0 }]
-    set total [llength $sorted]
+    set groups [dict create]
+    foreach inst [dict get $flops $clock] {
+        set gate [gate_of $inst]
+        dict lappend groups [expr {$gate eq "NULL" ? "$clock" : [$gate getName]}] $inst
+    }
+    set here [list [$scan_pin xCenter] [$scan_pin yCenter]]
+    set order {}
+    while {[dict size $groups]} {
+        set nearest ""
+        dict for {name insts} $groups {
+            lassign [centre_of $insts] x y
+            set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $name
+                set best $distance
+            }
+        }
+        set group [order_group [dict get $groups $nearest] $here]
+        dict unset groups $nearest
+        lappend group_report [list $clock $nearest [llength $group]]
+        lappend order {*}$group
+        set here [[lindex $group end] getLocation]
+    }
+    set total [llength $order]
     for {set band 0} {$band < $count} {incr band} {
         set start [expr {$band * $total / $count}]
         set end [expr {($band + 1) * $total / $count - 1}]
-        set chain [order_band [lrange $sorted $start $end] $column_width]
+        set chain [lrange $order $start $end]
         for {set last [expr {[llength $chain] - 1}]} {[lindex $chain $last] in $first_stages} {incr last -1} {}
         if {$last != [llength $chain] - 1} {
             set chain [concat [lrange $chain 0 [expr {$last - 1}]] [lrange $chain [expr {$last + 1}] end] [list [lindex $chain $last]]]
@@ -121,6 +180,13 @@ foreach {clock count} $scan_chains {
         lappend chains [list $clock $chain]
     }
 }
+
+# Report the group order
+set report [open $reports/scan_groups.txt w]
+foreach entry $group_report {
+    puts $report [format "%-8s %5d %s" {*}[lreplace $entry 1 2 [lindex $entry 2] [lindex $entry 1]]]
+}
+close $report
 
 # Find a port's net, making one where the port has none
 proc port_net {name} {
@@ -157,7 +223,13 @@ foreach entry $chains {
     set length 0
     set here [[$block findBTerm "scan_in\[$index\]"] getBBox]
     set here [list [$here xCenter] [$here yCenter]]
+    set segments 0
+    set group ""
     foreach inst $chain {
+        if {[set gate [gate_of $inst]] ne $group || $segments == 0} {
+            incr segments
+            set group $gate
+        }
         [$inst findITerm SI] connect $previous
         set previous [output_net [$inst findITerm QN]]
         lassign [$inst getLocation] x y
@@ -183,7 +255,7 @@ foreach entry $chains {
     $gate setLocation [expr {[[$block getCoreArea] xMax] - [$gate_master getWidth]}] [$pin yMin]
     $gate setPlacementStatus PLACED
 
-    puts $report [format "chain %d clock %s flops %d wire_um %.0f first %s last %s" $index $clock [llength $chain] \
+    puts $report [format "chain %d clock %s flops %d gate_groups %d wire_um %.0f first %s last %s" $index $clock [llength $chain] $segments \
         [expr {$length / double($dbu)}] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr index
 }
@@ -193,6 +265,7 @@ puts [read [open $reports/scan_chains.txt]]
 # Buffer the scan enable and the other test ports
 # The test ports are held by case analysis in the functional constraints,
 # which keeps the repair off their nets unless it is told to buffer them.
+set_dont_use $dont_use_cells
 repair_design -case_ports
 
 # Connect the new gates to the supplies

@@ -182,6 +182,27 @@ proc source_through {iterm} {
     return NULL
 }
 
+# Find the clock gate in front of a flop, through repeaters
+proc gate_through {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver NULL
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![is_repeater $driver]} {
+            break
+        }
+        set iterm [$driver findITerm A]
+    }
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+        return [$driver getName]
+    }
+    return ""
+}
+
 # Check the macros
 set macros [lsort -integer -index 1 [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -378,6 +399,7 @@ dict for {inst clock} $clock_of {
 }
 set chained [dict create]
 set by_clock [dict create]
+set lengths [dict create]
 set chain_count [expr {[tcl::mathop::+ {*}[dict values $required_chains]]}]
 for {set index 0} {$index < $chain_count} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
@@ -426,10 +448,29 @@ for {set index 0} {$index < $chain_count} {incr index} {
         "chain $index: [llength $flops] flops on $clocks, ending at $ending"
     if {[llength $flops]} {
         verdict [expr {[lindex $flops end] ni $first_stages}] "chain $index does not end on a synchronizer's first stage"
+        set runs 0
+        set previous NONE
+        set groups [dict create]
+        foreach inst $flops {
+            set gate [gate_through $inst]
+            if {$gate ne $previous} {
+                incr runs
+                set previous $gate
+            }
+            dict set groups $gate 1
+        }
+        verdict [expr {$runs == [dict size $groups]}] \
+            "chain $index leaves a clock gate's group only at its end ([dict size $groups] groups in $runs runs)"
     }
     if {[llength $clocks] == 1} {
         dict incr by_clock $clocks
+        dict lappend lengths $clocks [llength $flops]
     }
+}
+dict for {clock counts} $lengths {
+    set counts [lsort -integer $counts]
+    verdict [expr {[lindex $counts end] - [lindex $counts 0] <= 1}] \
+        "chains on $clock balanced within one flop ([lindex $counts 0] to [lindex $counts end])"
 }
 set matched 1
 dict for {clock count} $required_chains {
