@@ -2,8 +2,10 @@
 
 include tools/tools.mk
 include tests/verify.mk
+include tests/scan_traffic/traffic.mk
 include scripts/checks.mk
 include scripts/placement.mk
+include scripts/hold.mk
 
 TOP := tuba_tlc
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -26,6 +28,7 @@ $(shell mkdir -p $(BUILD) && echo "clk_core $(LAYOUT_PERIOD_PS) ps" > $(PERIOD_S
 FUNC_SDC := constraints/tuba_tlc_func.sdc constraints/tuba_tlc_common.sdc constraints/tuba_tlc_period.sdc $(PERIOD_STAMP)
 FLOW_SETUP := flow/settings.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(FUNC_SDC)
 VIEWER := openroad -no_splash -exit
+EXTRACTION := openroad -no_splash -exit
 
 # The placer and router run on eight threads, pinned to their own cores.
 LAYOUT_CORES ?= 7-14
@@ -36,7 +39,7 @@ export REPORTS_DIR := $(BUILD)/reports
 export NETLIST
 
 .PHONY: all synth floorplan place cts global-route route eco finish gds views signoff signoff-run signoff-timing picture failing-groups timing-groups \
-	check-floorplan check-floorplan-fails early hold-buffer-table FORCE
+	check-floorplan check-floorplan-fails check-floorplan-chains-fails early hold-buffer-table FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -85,11 +88,37 @@ $(eval $(call layout_stage,5_global_place,global_place,$(BUILD)/4_scan_swap.odb)
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,$(BUILD)/5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,detail_place,$(BUILD)/6_scan_stitch.odb flow/spare_cells.tcl))
 
-$(eval $(call layout_stage,8_cts,cts,$(BUILD)/7_detail_place.odb $(CORNER_SETUP)))
-$(eval $(call layout_stage,9_global_route,global_route,$(BUILD)/8_cts.odb $(CORNER_SETUP)))
+$(eval $(call layout_stage,8_cts,cts,$(BUILD)/7_detail_place.odb flow/scan_reorder.tcl $(CORNER_SETUP)))
+$(eval $(call layout_stage,9_global_route,global_route,$(BUILD)/8_cts.odb flow/downsize.tcl $(CORNER_SETUP)))
 $(eval $(call layout_stage,10_route,route,$(BUILD)/9_global_route.odb $(CORNER_SETUP)))
-$(eval $(call layout_stage,11_eco,eco,$(BUILD)/10_route.odb $(CORNER_SETUP)))
+$(eval $(call layout_stage,11_eco,eco,$(BUILD)/10_route.odb $(BUILD)/10_route.spef $(CORNER_SETUP)))
 $(eval $(call layout_stage,final,finish,$(BUILD)/11_eco.odb $(CORNER_SETUP)))
+
+# Parasitics of the routed layouts
+# The router's own extraction gave up to a fifth more wire capacitance than
+# OpenROAD's extraction with the kit's rules, which sign-off uses, and so
+# hold slack up to 8 ps better than sign-off's. The ECO and every later
+# figure take OpenROAD's extraction instead.
+define extraction
+$(BUILD)/$(1)_spef.stamp: $(BUILD)/$(1).odb FORCE
+	@$$(call stamp,$$@,flow/extract.tcl flow/settings.tcl $(BUILD)/$(1).def)
+
+$(BUILD)/$(1).spef: $(BUILD)/$(1)_spef.stamp
+	@echo "extraction $(1)"
+	@EXTRACT_DEF=$(BUILD)/$(1).def EXTRACT_SPEF=$$@ $$(PINNED) $$(EXTRACTION) flow/extract.tcl > $$(LOGS)/extract_$(1).log 2>&1 || \
+		{ tail -20 $$(LOGS)/extract_$(1).log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call extraction,10_route))
+$(eval $(call extraction,final))
+
+# Figures of the final layout
+$(BUILD)/final_report.stamp: $(BUILD)/final.spef FORCE
+	@$(call stamp,$@,flow/final_report.tcl $(FLOW_SETUP) $(CORNER_SETUP) $(BUILD)/final.odb $(BUILD)/final.spef)
+
+$(BUILD)/reports/final.txt: $(BUILD)/final_report.stamp
+	@echo "final report"
+	@$(PINNED) $(ROUTER) flow/final_report.tcl > $(LOGS)/final_report.log 2>&1 || { tail -20 $(LOGS)/final_report.log; exit 1; }
 
 # GDS
 # The final DEF is streamed with the kit's layer map and the cells' own
@@ -114,9 +143,9 @@ route: $(BUILD)/10_route.odb
 
 eco: $(BUILD)/11_eco.odb
 
-finish: $(BUILD)/final.odb
+finish: $(BUILD)/final.odb $(BUILD)/reports/final.txt
 
-gds: $(BUILD)/final.gds
+gds: $(BUILD)/final.gds $(BUILD)/reports/final.txt
 
 # Hand-off views
 # The views are gathered in their own folder and their stamps stay with the
@@ -127,7 +156,7 @@ VIEW_STAMPS := $(BUILD)/views
 VIEW_CORNERS := SS FF
 HANDOFF_MODES := func shift
 MODE_SDC_func ?= constraints/$(TOP)_func.sdc
-MODE_SDC_shift ?= constraints/$(TOP)_shift.sdc
+MODE_SDC_shift ?= constraints/$(TOP)_shift_capture.sdc
 
 # Speed grades
 # Each grade is named by its sign-off configuration and has its own hand-off
@@ -159,7 +188,7 @@ endef
 
 $(eval $(call view_copy,$(VIEWS)/$(TOP).gds,$(BUILD)/final.gds,$(BUILD)/final.gds))
 $(eval $(call view_copy,$(VIEWS)/$(TOP).v,$(BUILD)/final.v,$(BUILD)/final.odb))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,$(VIEWS)/$(TOP)_$(corner).spef,$(BUILD)/final.spef,$(BUILD)/final.odb)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,$(VIEWS)/$(TOP)_$(corner).spef,$(BUILD)/final.spef,$(BUILD)/final.spef)))
 
 # LEF abstract
 $(VIEW_STAMPS)/abstract.stamp: $(BUILD)/final.odb FORCE
@@ -181,7 +210,7 @@ $(VIEW_STAMPS)/model_sdc/%.sdc: constraints/%.sdc
 
 # Timing models, one corner a session
 define timing_model
-$(VIEW_STAMPS)/timing_model_$(1).stamp: $(BUILD)/final.odb $(MODEL_SDC) FORCE
+$(VIEW_STAMPS)/timing_model_$(1).stamp: $(BUILD)/final.spef $(MODEL_SDC) FORCE
 	@$$(call stamp,$$@,flow/timing_model.tcl flow/settings.tcl $(BUILD)/final.odb $(BUILD)/final.spef $(MODEL_SDC))
 
 $(VIEWS)/$(TOP)_$(1).lib: $(VIEW_STAMPS)/timing_model_$(1).stamp
@@ -198,7 +227,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(corner))))
 # picks on the routed block. The copies take that block's mean clock arrival
 # as a number, so that they read without the helper.
 define handoff_sdc
-$(VIEW_STAMPS)/handoff_$(1)_$(2)_$(3).stamp: $(BUILD)/final.odb FORCE
+$(VIEW_STAMPS)/handoff_$(1)_$(2)_$(3).stamp: $(BUILD)/final.spef FORCE
 	@$$(call stamp,$$@,flow/handoff_sdc.tcl flow/settings.tcl $(BUILD)/final.odb $(BUILD)/final.spef \
 		$(MODE_SDC_$(2)) constraints/$(TOP)_common.sdc constraints/$(TOP)_period.sdc $(VIEW_STAMPS)/period_$(1).txt)
 
@@ -330,6 +359,22 @@ check-floorplan-fails: $(BUILD)/7_detail_place.odb
 	@if CHECK_SETTINGS=tests/cases/floorplan_wrong_settings.tcl $(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan_fails.log 2>&1; then \
 		echo "the floorplan check passed deliberately wrong settings"; exit 1; \
 	else grep FAIL $(LOGS)/check_floorplan_fails.log; echo "the floorplan check failed on deliberately wrong settings, as it must"; fi
+
+# The chain items must fail on a placed layout whose chains break a gate
+# group and lose their balance.
+check-floorplan-chains-fails: $(BUILD)/7_detail_place.odb
+	@mkdir -p $(BUILD)/faults
+	@FAULTS_FROM=$(BUILD)/7_detail_place.odb FAULTS_TO=$(BUILD)/faults/scan_chains.def \
+		$(ROUTER) tests/cases/scan_chain_faults.tcl > $(LOGS)/scan_chain_faults.log 2>&1 || { tail -20 $(LOGS)/scan_chain_faults.log; exit 1; }
+	@grep '^fault:' $(LOGS)/scan_chain_faults.log
+	@log=$(LOGS)/check_floorplan_chains_fails.log; \
+	if CHECK_SETTINGS=flow/settings.tcl CHECK_START_DEF=$(BUILD)/4_scan_swap.def CHECK_PLACED_DEF=$(BUILD)/faults/scan_chains.def \
+		$(VIEWER) scripts/check_floorplan.tcl > $$log 2>&1; then echo "the floorplan check passed chains with deliberate faults"; exit 1; fi; \
+	grep FAIL $$log; \
+	if grep -q "^FAIL  chain 1 leaves a clock gate's group only at its end" $$log && grep -q "^FAIL  chains on clk_core balanced" $$log && \
+		[ $$(grep -c '^FAIL' $$log) -eq 3 ]; then \
+		echo "the floorplan check failed on the split group and the unbalanced chains, as it must"; \
+	else echo "the floorplan check failed the faulty chains for another reason"; exit 1; fi
 
 # Early sign-off of constraints and taps on the placed layout
 early: $(BUILD)/7_detail_place.odb

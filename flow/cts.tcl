@@ -78,6 +78,17 @@ foreach inst [$block getInsts] {
 # Build the trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
+# Delay the clk_core tree at its root
+# The top balances its clocks against release 1.2's mean arrival at the
+# registers, and this tree reaches them earlier, so one buffer after the
+# root buffer delays every sink alike.
+set root_buffer [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+set root_net [[$root_buffer findITerm Y] getNet]
+lassign [$root_buffer getLocation] x y
+insert_buffer -net [$root_net getName] -buffer_cell [get_lib_cells */$clock_root_delay] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_root_delay -net_name clock_root_delay
+
 # Find the leaf buffers behind a clock net, through buffers alone
 proc leaf_buffers {net} {
     set leaves {}
@@ -305,6 +316,10 @@ foreach clock [all_clocks] {
     }
     puts "[get_name $clock]: [dict size $leaves] leaves, $resized resized"
 }
+
+# Reorder the chains by leaf
+source flow/scan_reorder.tcl
+
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_before_repair
@@ -312,7 +327,9 @@ report_stage cts_before_repair
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -50,8 +50,6 @@ proc worst_slack {side corner} {
 }
 
 # Time on extracted wires
-extract_parasitics -ext_model_file $rc_rules
-write_spef $results/10_route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $results/10_route.spef
 }
@@ -80,7 +78,9 @@ if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_before < $eco_hold_margin} {
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $hold_cells
 }
 
 # Find new and resized cells
@@ -164,15 +164,11 @@ if {$touched} {
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 puts "eco: route violations $violations, antenna violations $antennas"
 
-# Save before extraction
 save_stage 11_eco
 
 # Time the result
-extract_parasitics -ext_model_file $rc_rules
-write_spef $results/11_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/11_eco.spef
-}
+# The nets that were routed again carry the repair's estimates, and every
+# other net its extracted parasitics.
 report_stage eco
 set setup_after [worst_slack max slow]
 set hold_after [worst_slack min fast]

@@ -1,4 +1,4 @@
-# Fill, final database, parasitics and drop
+# Fill, final database and drop
 
 source flow/settings.tcl
 source flow/read_corners.tcl
@@ -14,19 +14,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Save before extraction
-# Extraction drops the router's patches, so the final database and DEF are
-# written first.
 save_stage final
 write_verilog $results/final.v
-
-# Time on extracted wires
-extract_parasitics -ext_model_file $rc_rules
-write_spef $results/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/final.spef
-}
-report_stage final
 
 # Check the supply drop
 # Each SRAM takes the power that the specification gives it in place of its

@@ -22,7 +22,15 @@ report_stage global_route_before_repair
 # Repair on the routed wires
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Downsize where setup has room
+source flow/downsize.tcl
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 
 # Route the repaired design afresh

@@ -5,6 +5,9 @@ source $rc_script
 foreach {layer resistance} $mesh_resistance {
     set_layer_rc -layer $layer -resistance $resistance
 }
+foreach {layer resistance} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $resistance
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

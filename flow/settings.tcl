@@ -91,7 +91,6 @@ set cut_pitch_m8_m9 0.114
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chains {clk_core 7 pclk 1}
 set scan_out_gate AND2x2_ASAP7_75t_L
-set scan_column_width 6.0
 
 # Placement
 set signal_layers M2-M7
@@ -129,6 +128,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 25
+set clock_root_delay BUFx12f_ASAP7_75t_L
 # A clock gate further than this (um) from the centre of its registers is
 # moved there before the tree is built.
 set clock_gate_offset 5
@@ -145,8 +145,21 @@ set clock_leaf_tolerance 5
 set clock_leaf_slew 40
 
 # Timing repair
+# The hold margins are derived in the specification from the difference
+# between the flow's and sign-off's hold slack on the routed layouts. Hold
+# repair alone may use the kit's hold buffers, which the pattern for weak
+# cells bars from every other step.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 3
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Downsizing on global routes
+# A logic cell with more setup slack than the first figure (ps) at the slow
+# corner takes the smallest size that keeps the slack through it above the
+# second and its output slew under the third.
+set downsize_slack 60
+set downsize_floor 40
+set downsize_slew 120
 
 # Global routing
 # M3 keeps a fifth of its tracks for the detailed router, which routed it
@@ -162,11 +175,7 @@ set hold_margin 10
 set route_adjustments {M2 0.15 M3 0.20 M4 0.15 M5 0.20 M6-M7 0.10}
 
 # ECO on the routed layout
-# Hold at the fast corner is repaired to 15 ps on extracted wires, where the
-# earlier stages aim at 10 ps on estimates, because the routed layout left
-# 1,625 endpoints under 15 ps, nearly all of them scan inputs. Setup keeps
-# its margin.
-set eco_hold_margin 15
+set eco_hold_margin 2
 
 # Finishing
 # Each threshold voltage has its own implant, so gaps beside SLVT cells take
@@ -178,4 +187,7 @@ foreach vt {L SL} {
     }
 }
 set rc_rules $platform/rcx_patterns.rules
+# The kit's technology LEF gives its vias no resistance, so extraction takes
+# the values of its wire settings (ohms a cut), as sign-off does.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set sram_power 1.5e-3

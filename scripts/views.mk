@@ -23,7 +23,7 @@ signoff_judged = [ -f $(call signoff_parasitics,$(1)) ] && [ -f $(call signoff_t
 # own parasitics once that run has judged this layout, and on the router's
 # until then. The table's first line names the files that it read.
 define port_slack_view
-$(VIEW_STAMPS)/port_slack_$(1).stamp: $(BUILD)/final.odb FORCE
+$(VIEW_STAMPS)/port_slack_$(1).stamp: $(BUILD)/final.spef FORCE
 	@if $$(call signoff_judged,$(1)); then timing="$$(call signoff_parasitics,$(1)) $$(call signoff_timing,$(1))"; \
 	else timing=$(BUILD)/final.spef; fi; \
 	$$(call stamp,$$@,scripts/port_slack.tcl flow/settings.tcl flow/read_libraries.tcl flow/read_constraints.tcl \
@@ -102,7 +102,7 @@ views-check-fails: views
 
 # Timing model against port slack
 # The model's slack at the top is set beside the routed block's, timed with
-# each grade's resolved hand-off constraints on the router's and on
+# each grade's resolved hand-off constraints on the flow's and on
 # sign-off's parasitics, and beside that grade's sign-off port slack.
 define liberty_slack_grade
 .PHONY: liberty-slack-$(1)
@@ -126,30 +126,30 @@ $(foreach grade,$(GRADES),$(eval $(call liberty_slack_grade,$(grade))))
 
 liberty-slack: $(foreach grade,$(GRADES),liberty-slack-$(grade))
 
-# Release 1.2's views
+# Release 1.4's views
 # They are rebuilt in a clone of the release commit in a folder of its own,
 # and the pins, models, constraints and port slack of this release's 1.0 GHz
-# grade are set beside them. RELEASE12_VIEWS may name views built elsewhere.
-RELEASE12_COMMIT := 1928e64
-RELEASE12 := build/release12
-RELEASE12_VIEWS ?= $(RELEASE12)/build/views
+# grade are set beside them. PREVIOUS_VIEWS may name views built elsewhere.
+PREVIOUS_COMMIT := 4972625
+PREVIOUS := build/release14
+PREVIOUS_VIEWS ?= $(PREVIOUS)/build/eco14/views
 VIEWS_COMPARED := $(VIEW_CHECKS)/compare
 
-$(RELEASE12)/build/views/$(TOP).lef:
-	@echo "release 1.2 views from $(RELEASE12_COMMIT)"
-	@mkdir -p $(LOGS) && rm -rf $(RELEASE12)
-	@git clone -q --no-checkout . $(RELEASE12) && git -C $(RELEASE12) checkout -q $(RELEASE12_COMMIT)
-	@env -u CLK_CORE_PERIOD_PS -u MAKEFLAGS $(MAKE) -C $(RELEASE12) --no-print-directory views > $(LOGS)/release12_views.log 2>&1 || \
-		{ tail -20 $(LOGS)/release12_views.log; exit 1; }
+$(PREVIOUS)/build/eco14/views/$(TOP).lef:
+	@echo "release 1.4 views from $(PREVIOUS_COMMIT)"
+	@mkdir -p $(LOGS) && rm -rf $(PREVIOUS)
+	@git clone -q --no-checkout . $(PREVIOUS) && git -C $(PREVIOUS) checkout -q $(PREVIOUS_COMMIT)
+	@env -u CLK_CORE_PERIOD_PS -u MAKEFLAGS $(MAKE) -C $(PREVIOUS) --no-print-directory eco14-views > $(LOGS)/release14_views.log 2>&1 || \
+		{ tail -20 $(LOGS)/release14_views.log; exit 1; }
 
 .PHONY: views-compare views-compare-fails
 
-views-compare: views $(RELEASE12_VIEWS)/$(TOP).lef
+views-compare: views $(PREVIOUS_VIEWS)/$(TOP).lef
 	@mkdir -p $(VIEWS_COMPARED)
-	@python3 scripts/views_compare.py $(RELEASE12_VIEWS) $(VIEWS) | tee $(VIEWS_COMPARED)/release12.txt; exit $${PIPESTATUS[0]}
+	@python3 scripts/views_compare.py $(PREVIOUS_VIEWS) $(VIEWS) | tee $(VIEWS_COMPARED)/release14.txt; exit $${PIPESTATUS[0]}
 
 # Compare against a LEF without one pin and a model with an arc of no type
-views-compare-fails: views $(RELEASE12_VIEWS)/$(TOP).lef
+views-compare-fails: views $(PREVIOUS_VIEWS)/$(TOP).lef
 	@rm -rf $(VIEWS_BAD)/compare && mkdir -p $(VIEWS_BAD)/compare && cp -rs $(CURDIR)/$(VIEWS)/. $(VIEWS_BAD)/compare/
 	@rm $(VIEWS_BAD)/compare/$(TOP).lef && \
 		awk '/^  PIN rx_tdata\[5\]$$/ { skip = 1 } !skip { print } /^  END rx_tdata\[5\]$$/ { skip = 0 }' \
@@ -162,7 +162,7 @@ views-compare-fails: views $(RELEASE12_VIEWS)/$(TOP).lef
 	@rm $(VIEWS_BAD)/compare_model/$(TOP)_SS.lib && \
 		awk '!done && /timing_type : rising_edge;/ { done = 1; next } { print }' \
 		$(VIEWS)/$(TOP)_SS.lib > $(VIEWS_BAD)/compare_model/$(TOP)_SS.lib
-	@if python3 scripts/views_compare.py $(RELEASE12_VIEWS) $(VIEWS_BAD)/compare_model > $(VIEWS_BAD)/compare_model.log 2>&1; then \
+	@if python3 scripts/views_compare.py $(PREVIOUS_VIEWS) $(VIEWS_BAD)/compare_model > $(VIEWS_BAD)/compare_model.log 2>&1; then \
 		cat $(VIEWS_BAD)/compare_model.log; echo "the views comparison passed a model with an arc of no type"; exit 1; fi
 	@grep '^FAIL' $(VIEWS_BAD)/compare_model.log
 	@echo "the views comparison failed on a model with an arc of no type, as it must"
