@@ -27,6 +27,34 @@ top = "tuba_tlc_test_mode_tb"
 files = ["tb/tuba_tlc_test_mode_tb.sv"]
 plusargs = ["+test=test_mode_antennas"]
 
+# Scan enable traffic bench
+# It replays the model's vectors with test_mode low and scan_en raised in
+# bursts, in long stretches and throughout, and compares every output with the
+# model, so a register that loads behind an open gate without its own condition
+# shows. Only the streaming runs and a core reset in mid-traffic are listed
+# here. The other vector sets fail on the RTL with scan_en high, because the
+# taps and the LMS step terms take their load condition from their gates alone,
+# and make scan-traffic runs them as listed misses.
+# The gate-level check runs only the design's own bench, which keeps these runs
+# off the netlists, where scan_en high would shift the chains.
+[[extra_bench]]
+top = "tuba_tlc_scan_traffic_tb"
+files = ["tests/scan_traffic/tuba_tlc_scan_traffic_tb.sv"]
+plusargs = [
+  "+vectors=workload +scan=bursts",
+  "+vectors=workload +scan=stretches",
+  "+vectors=workload +scan=held",
+  "+vectors=realrate +scan=bursts",
+  "+vectors=realrate +scan=stretches",
+  "+vectors=realrate +scan=held",
+  "+vectors=wrap +scan=bursts",
+  "+vectors=wrap +scan=stretches",
+  "+vectors=wrap +scan=held",
+  "+vectors=scan_traffic/reset_in_traffic +scan=bursts",
+  "+vectors=scan_traffic/reset_in_traffic +scan=stretches",
+  "+vectors=scan_traffic/reset_in_traffic +scan=held",
+]
+
 # Scan is stitched in the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
