@@ -13,15 +13,36 @@ the specification's 1.0 GHz and a 1.1 GHz speed grade (clk_core at 909 ps).
 
 ## Status
 
-**Main carries release 1.4's function, folded into the RTL, for release
-1.5.** The `ID` register reads version 2 and every clock gate takes
-`scan_en` as its test enable, as in release 1.4, and the bench and vectors
-are release 1.4's.
+**Release 1.5 is in progress and not signed off.** Main carries release
+1.4's function folded into the RTL (commit `3036b07`, where the RTL
+freezes) and a new layout flow that closes hold at its causes: chains
+stitched by clock-gate group and reordered by clock-tree leaf, `scan_en`
+timed in the layout constraints, OpenROAD's extraction for the ECO and the
+final figures, hold margins derived from the flow-to-sign-off difference,
+the kit's hold buffers for hold repair, and downsizing where setup has
+room. See [runs/020_release_1_5.rst](runs/020_release_1_5.rst).
 
-Release 1.4 is signed off at both grades. Its figures below remain those of
-its release commit `4972625`, with release 1.3.1's where given, and run
-record 019 and `runs/signoff.csv` hold the runs behind them. Open are the
-known points at the end, none of which a sign-off check fails on.
+The last full sign-off runs were made on a working tree equal to commit
+`1f1f5ff` without its clk_core root stage (runs `r6`, both grades): every
+check passed except `record`, whose recorded figures are release 1.4's
+(cell area, exceptions, timed endpoints). Their figures, against release
+1.4's limits and goals:
+
+| Figure | Release 1.4 | Run `r6` at 1.0 GHz | Run `r6` at 909 ps |
+|---|---|---|---|
+| Cell area (goal at most 8,050 um2) | 8,273.9 um2 | 7,823.1 um2 | the same |
+| Hold buffers, all / on scan inputs (`make hold-buffer-table`) | 5,925 / 5,067 | 646 / 79 | the same |
+| Power on the workload at TT | 23.13 / 24.735 mW | 22.79 mW | 24.36 mW |
+| Setup at SS / hold at FF | +111.5 / +40.0, +13.8 ps | +105.9 ps, +7.9 ps | +44.8 ps, +7.9 ps |
+| clk_core mean arrival SS / FF (release 1.2: 233.5 / 147.1 ps) | 239.5 / 148.0 ps | 219.0 / 137.7 ps | the same |
+
+The mean arrival of `r6` misses the 10 ps bound at SS, so commit `1f1f5ff`
+adds one buffer after the clk_core root buffer. That layout (flow figures:
+mean arrival 21 ps later at SS and 11 ps at FF, setup +35.8 ps at 909 ps,
+cell area 7,823.4 um2) has not been signed off yet, and the release runs,
+the record, the fresh-clone check and the documents of release 1.5 are
+open. Release 1.4's figures below remain those of its release commit
+`4972625`.
 
 ## Targets
 
