@@ -41,8 +41,9 @@ adds one buffer after the clk_core root buffer. That layout (flow figures:
 mean arrival 21 ps later at SS and 11 ps at FF, setup +35.8 ps at 909 ps,
 cell area 7,823.4 um2) has not been signed off yet, and the release runs,
 the record, the fresh-clone check and the documents of release 1.5 are
-open. Release 1.4's figures below remain those of its release commit
-`4972625`.
+open. `make ci` in a fresh clone of commit `9e06674`, with an empty `build/` and
+home folder, passed 19 of 19 in 11 min 13 s. Release 1.4's figures below remain
+those of its release commit `4972625`.
 
 ## Targets
 
