@@ -285,7 +285,8 @@ timing-groups:
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_STEPS := signoff-run signoff-run-1100mhz vectors-current bench-period-fails scan-sim xprop-sim slvt-share port-slack-view check-floorplan \
 	views-check liberty-slack placement-table hold-buffer-table worst-paths views-compare views-compare-fails \
-	scan-capture-sim scan-capture-sim-fails gate-enables gate-enables-fails timing-compare-fails
+	scan-capture-sim scan-capture-sim-fails gate-enables gate-enables-fails timing-compare-fails \
+	hold-difference hold-difference-fails
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(foreach grade,$(GRADES),$(LOGS)/signoff_$(grade).log)
 ROUTED_LAYOUT := VERIFY_NETLIST=$(BUILD)/final.v FLOORPLAN_PLACED_DEF=$(BUILD)/final.def SHARE_DEF=$(BUILD)/final.def \

@@ -15,7 +15,8 @@ layout = $(MAKE) --no-print-directory $(BUILD)/$(1) && mkdir -p $(CHECK_LOGS)
 CI_STEPS := grade-design grade-design-fails signoff-ci signoff-ci-1100mhz bench-test-mode-fails vectors-current bench-period-fails \
 	flow-check flow-check-fails \
 	equivalence equivalence-fails early-ci early-ci-1100mhz \
-	check-floorplan check-floorplan-fails slvt-share slvt-share-fails port-slack port-slack-fails
+	check-floorplan check-floorplan-fails check-floorplan-chains-fails slvt-share slvt-share-fails port-slack port-slack-fails \
+	scan-traffic scan-traffic-fails scan-traffic-vectors
 
 ci:
 	@passed=0; failed=0; failures=""; index=0; started=$$(date +%s); \

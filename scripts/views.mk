@@ -133,6 +133,7 @@ liberty-slack: $(foreach grade,$(GRADES),liberty-slack-$(grade))
 PREVIOUS_COMMIT := 4972625
 PREVIOUS := build/release14
 PREVIOUS_VIEWS ?= $(PREVIOUS)/build/eco14/views
+PREVIOUS_GRADE ?= tuba_tlc_eco14
 VIEWS_COMPARED := $(VIEW_CHECKS)/compare
 
 $(PREVIOUS)/build/eco14/views/$(TOP).lef:
@@ -146,7 +147,7 @@ $(PREVIOUS)/build/eco14/views/$(TOP).lef:
 
 views-compare: views $(PREVIOUS_VIEWS)/$(TOP).lef
 	@mkdir -p $(VIEWS_COMPARED)
-	@python3 scripts/views_compare.py $(PREVIOUS_VIEWS) $(VIEWS) | tee $(VIEWS_COMPARED)/release14.txt; exit $${PIPESTATUS[0]}
+	@python3 scripts/views_compare.py --old-grade $(PREVIOUS_GRADE) $(PREVIOUS_VIEWS) $(VIEWS) | tee $(VIEWS_COMPARED)/release14.txt; exit $${PIPESTATUS[0]}
 
 # Compare against a LEF without one pin and a model with an arc of no type
 views-compare-fails: views $(PREVIOUS_VIEWS)/$(TOP).lef

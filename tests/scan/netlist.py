@@ -265,6 +265,7 @@ class Chain:
     def __init__(self, index):
         self.index = index
         self.flops = []
+        self.inversions_before = []
         self.inversions = 0
         self.error = None
         self.clocks = set()
@@ -327,6 +328,7 @@ def trace(netlist):
                 break
             on_chain.add(target.name)
             chain.flops.append(target)
+            chain.inversions_before.append(inversions)
             inversions += 1
             source, _ = netlist.source_of(target.pins["CLK"])
             chain.clocks.add(source if isinstance(source, str) else "unknown")
@@ -381,6 +383,21 @@ def run_trace(arguments):
             for name in passed:
                 print(f"trace:   passes {name}{' as its last flop' if name == last else ''}")
             table.write(f"{chain.index} {len(chain.flops)} {chain.inversions} {clock}\n")
+
+    # Shift order of each chain
+    # Stage 1 is the flop next to scan_in; the inversions count from scan_in
+    # to the flop's SI pin, and the last line of a chain to scan_out.
+    if arguments.order:
+        with open(arguments.order, "w") as order:
+            order.write(f"# scan chains of {netlist.path}, traced by tests/scan/netlist.py\n")
+            order.write("# chain stage flop inversions_from_scan_in\n")
+            for chain in chains:
+                if chain.error:
+                    order.write(f"{chain.index} broken {chain.error}\n")
+                    continue
+                for stage, (flop, before) in enumerate(zip(chain.flops, chain.inversions_before), 1):
+                    order.write(f"{chain.index} {stage} {flop.name.lstrip(chr(92))} {before}\n")
+                order.write(f"{chain.index} scan_out[{chain.index}] - {chain.inversions}\n")
 
     # Report the flops off every chain
     left = [flop.name for flop in scan_flops if flop.name not in on_chain]
@@ -504,6 +521,7 @@ def main():
     command.add_argument("--netlist", required=True)
     command.add_argument("--cells", required=True)
     command.add_argument("--out", required=True)
+    command.add_argument("--order", help="file for each chain's flops in shift order")
     command = commands.add_parser("prepare")
     command.add_argument("--netlist", required=True)
     command.add_argument("--cells", required=True)

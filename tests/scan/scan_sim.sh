@@ -21,7 +21,7 @@ printf '%s\n' "$CELL_MODELS" "$out/extra_models.v" "$FAKERAM_MODEL" "$netlist" t
 # Trace the chains
 # A broken trace still lets the other chains shift, so its status is kept
 # for the end.
-$tool trace --netlist "$netlist" --cells "$CELL_STUBS" --out "$out/chains.txt"
+$tool trace --netlist "$netlist" --cells "$CELL_STUBS" --out "$out/chains.txt" --order "$out/chain_order.txt"
 trace=$?
 
 # Shift
