@@ -847,3 +847,180 @@ below. It ran nothing and had no layout or timing data.
      - The interface names its clocks and the specification's budget table
        gives it; the integration notes give the top's rule.
      - specification, Budgets; integration notes, Release 1.4
+
+Release 1.5 new layout
+----------------------
+
+The plan of release 1.5 (release 1.4's function folded into the RTL and a
+new layout whose hold repair is fixed at its causes) was reviewed twice.
+Rows H1 to H4 come from the review of the plan, by a reviewer who read the
+requirements, the plan, the released specification, run records 018 and
+019, the flow's settings, scan, clock-tree, routing and ECO scripts, the
+constraints, the sign-off configurations, the release 1.4 patch, the locked
+limits and the kit's SDFH Liberty, and ran nothing. Rows R1 to R13 come
+from a review of the changed specification (its section Release 1.5) by a
+reviewer who saw only it and the requirements, and ran nothing. Figures in
+the last column come from sign-off runs ``r7`` (both grades) on the layout
+of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The layout constraints free ``scan_en`` but give it no input delay,
+       so no repair stage sees the SE pins, where release 1.4's worst shift
+       hold sat (+12.6 ps).
+     - medium
+     - The layout constraints give ``scan_en`` minimum input delays from
+       both clocks at their mean arrivals, with the shift mode's
+       cross-domain hold exceptions.
+     - ``make hold-difference`` (13 SE endpoints under 40 ps compared);
+       sign-off ``slack`` in the shift mode, hold +5.8 ps at FF
+   * - H2
+     - A margin fitted to one layout's spread misses the port paths'
+       difference, which moves with the reference register that each timer
+       picks; the plan's same-leaf slack (+9 ps) was too high.
+     - medium
+     - Register margins derived from the largest difference across the
+       recorded layouts plus an allowance; 5 ps on every port's minimum
+       delays in the layout constraints; the difference measured again on
+       the release layout.
+     - specification, Release 1.5, Extraction and hold margins;
+       ``make hold-difference`` and ``hold-difference-fails`` in
+       ``make signoff``
+   * - H3
+     - Chains taken from the built clock tree would leave the placed design,
+       which CI checks, without chains.
+     - low
+     - Chains are stitched at placement by gate group and only reordered
+       within each group after the tree.
+     - ``make check-floorplan`` on the placed layout (CI) and on the final
+       one (``make signoff``); ``check-floorplan-chains-fails``;
+       ``make scan-sim``
+   * - H4
+     - The lock differs from main in five files, so CI fails until the
+       whole fold lands.
+     - low
+     - The fold landed in one commit (``3036b07``) with release 1.4's own CI
+       steps dropped.
+     - ``make ci`` on ``3036b07`` in a fresh clone, 19 of 19
+   * - R1
+     - The layout times ``scan_en`` as the shift mode does (0 to 5 ns) but
+       repairs at 909 ps, which would leave about -4 ns at every SE pin or
+       need an exception.
+     - high
+     - Not a fault: the layout constraints give ``scan_en`` minimum delays
+       only (hold), so no setup path from it is repaired in the flow; its
+       setup is signed off in the shift mode at 100 MHz. The specification
+       now says so.
+     - sign-off ``slack`` setup in the shift mode, +832.5 ps (1.0 GHz
+       configuration) and +741.5 ps (909 ps)
+   * - R2
+     - Paths that exist only with ``test_mode`` high (scan-out gating, reset
+       bypass) would be seen by no repair stage.
+     - medium
+     - Not a fault: the layout constraints leave ``test_mode``,
+       ``scan_en`` and ``scan_in`` free, so hold repair times those paths
+       beside the functional ones.
+     - sign-off ``slack`` hold in the shift mode at FF, +5.8 ps; output
+       hold +50.4 ps
+   * - R3
+     - The Budgets table still gave a 15 ps routed hold margin, and the
+       2 ps margin was derived from the SRAM-input figure while the text
+       called it a register difference.
+     - medium
+     - The Budgets rows give release 1.5's margins, and the derivation names
+       the SRAM inputs.
+     - specification, Budgets and Release 1.5
+   * - R4
+     - Hold into the SRAMs rests on at most 2 ps above a 50 ps hold time
+       from a typical-only view.
+     - medium
+     - Left as it is: the SRAM inputs' worst hold at sign-off is well
+       above the margin, and the typical-only view stays a known point.
+     - ``make hold-difference``: 85 SRAM inputs, worst at sign-off
+       +19.6 ps at FF
+   * - R5
+     - The 5 ps port allowance was justified by the router's extraction;
+       with OpenROAD's the port difference is 1.09 to 1.65 ps, and neither
+       1 ps term has a figure.
+     - low
+     - The allowance stays at the largest port difference ever seen (5 ps,
+       run 005), stated as a bound over layouts rather than as this
+       layout's difference; the specification says so. The 1 ps terms
+       stay allowances without a measured figure.
+     - ``make hold-difference`` port rows, -3.35 ps with the allowance
+   * - R6
+     - Top-level hold is not addressed: no minimum port delays are stated,
+       and the models' hold arcs change.
+     - high
+     - The hand-off constraints keep minimum delays of 0 from the mean
+       clock arrival (the layout's 5 ps allowance stays in the layout); the
+       integration notes give them and the models' changes against release
+       1.4.
+     - ``make views-compare`` (LEF identical, same 1,188 arcs);
+       ``make views-check`` (two blocks at a top, each corner)
+   * - R7
+     - ``make hold-difference`` covers only FF, the 909 ps run and four
+       endpoint kinds.
+     - medium
+     - Left as it is and listed: hold does not depend on the period (both
+       configurations give +5.8 ps), SS hold is +20.5 ps, and the table
+       also takes the SE pins. Clock-gate enables, reset pins and SS are not
+       compared endpoint by endpoint.
+     - sign-off ``slack`` hold at SS and FF in both modes and
+       configurations
+   * - R8
+     - The reorder changes every chain, so a tester needs the new chain
+       order and patterns, and ``ID`` cannot tell release 1.5 from 1.4.
+     - medium
+     - The integration notes give the chain table of the new netlist and
+       say that patterns are per release; ``ID`` stays 0x544C_02LL because
+       the function and registers do not change, so the release is known
+       from the netlist, not the register. Listed as a known point.
+     - ``make scan-sim`` (all eight chains, routed netlist),
+       ``scan-capture-sim``
+   * - R9
+     - Links between gate groups carry the groups' skew with no lockup,
+       and a chain legally cut inside a group might fail the chain check.
+     - medium
+     - Not a fault: every link is a same-clock path timed for hold at SS
+       and FF in sign-off, so no lockup is needed; the check passes a chain
+       that leaves a group at the chain's own end.
+     - sign-off ``slack`` hold in the shift mode; ``make check-floorplan``
+       on the final layout
+   * - R10
+     - The HB cells were chosen at FF, with no SS setup cost shown.
+     - medium
+     - Left as it is: setup is signed off at SS after hold repair, and the
+       SLVT share is checked.
+     - sign-off ``slack`` setup at SS, +97.7 ps and +36.1 ps;
+       ``make slvt-share`` 14.2%
+   * - R11
+     - A later metal-only ECO has no hold cell among the spares and a 2 ps
+       margin.
+     - medium
+     - Listed as a known point for the next metal-only ECO: spare groups
+       hold BUFx2 and INVx2 but no HB cell, and such an ECO would be judged
+       by sign-off's own extraction.
+     - integration notes, Known points
+   * - R12
+     - The version tie cells have no stated protection, and which versions
+       metal alone can reach is not stated.
+     - low
+     - Listed as a known point; the tie cells stay where release 1.4 left
+       them.
+     - integration notes, Known points
+   * - R13
+     - The root stage rests on flow figures, with no sign-off latency or
+       power.
+     - low
+     - The sign-off figures are recorded.
+     - sign-off ``clocks``: clk_core mean arrival 239.0 ps at SS and
+       149.2 ps at FF; ``power`` 22.99 and 24.58 mW (runs ``r7``)

@@ -5,10 +5,9 @@ These notes are for the owner of the DFE chip's top level, which carries two
 instances of ``tuba_tlc``, one for each group of four antennas. The ports and
 registers are described in the interface document (Tuba-TLC interface), and
 the function in the specification (Tuba-TLC specification). Figures below
-come from release 1.3's sign-off runs ``r1000`` (1.0 GHz) and ``r1100``
-(the 1.1 GHz grade) on the one layout of release 1.3 (run 017), and from
-the views that ``make views`` builds of it, unless a line names another
-source.
+come from release 1.5's sign-off runs ``r7`` (1.0 GHz and the 1.1 GHz
+grade) on the one layout of release 1.5 (run 020), and from the views that
+``make views`` builds of it, unless a line names another release or run.
 
 Views
 -----
@@ -89,17 +88,17 @@ and port-slack table of the grade that the chip runs:
      - one RX beat every 4 cycles, 250 Msps
      - one RX beat every 4 cycles, 275 Msps
    * - setup at SS / hold at FF (sign-off)
-     - +111.6 ps / +13.8 ps
-     - +40.0 ps / +13.8 ps
+     - +97.7 ps / +5.8 ps
+     - +36.1 ps / +5.8 ps
    * - worst register-file port (port-slack table)
-     - +177.8 ps
-     - +86.8 ps
+     - +151.9 ps
+     - +60.9 ps
    * - worst interface slack at SS through the model (TX, RX, cleaned)
-     - +337.0, +141.3, +118.4 ps
-     - +286.9, +109.5, +86.5 ps
+     - +301.0, +126.1, +115.1 ps
+     - +251.0, +94.2, +83.2 ps
    * - power on the workload at TT
-     - 23.13 mW
-     - 24.73 mW
+     - 22.99 mW
+     - 24.58 mW
    * - static IR drop of the block, worse rail
      - 0.18%
      - 0.20%
@@ -116,6 +115,45 @@ configuration write a cycle or two later in clk_core cycles. Wait for
 ``STATE.READY`` after a core reset rather than count cycles, at either
 grade. Since release 1.3.1 the bench runs each grade at its own period on
 vectors written for that period, and every run passes at both.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of release 1.4's function. The ``ID`` register
+reads 0x544C_02LL (version 2), as in release 1.4, because the function and
+the registers do not change; tell the two releases apart by their views,
+not by the register. The outline, the pins, the macros and their places,
+the floorplan, the power grid and the clock plan are release 1.4's, and the
+LEF abstract equals release 1.4's byte for byte. The layout carries 637
+hold buffers in place of 5,925, and 7,823.4 um2 of cells in place of
+8,273.9 um2. ``make views-compare`` sets the views of the 1.0 GHz grade
+beside release 1.4's, rebuilt from its release commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.5 against release 1.4
+   * - LEF abstract
+     - identical, 248 signal pins and two supply pins
+   * - SS and FF timing models
+     - the same 1,188 arcs on the same pins, with other tables; the first
+       table values moved by 179.8 ps at most at SS and 90.6 ps at FF, both
+       at the setup of ``apb_pwdata[9]``, whose setup time fell from 277 to
+       116 ps at SS; it keeps about 5 ns of slack
+   * - functional and shift constraints
+     - the same lines; 10 numbers in each functional file and 20 in each
+       shift file differ, the port delays by 2.23 ps at most at SS and
+       2.15 ps at FF (the mean clock arrivals)
+   * - port-slack table
+     - the same 15 ports; worst +151.9 ps against +170.8 ps, and the largest
+       change +29.8 ps (``lms_tap[95:64]`` read)
+
+Take release 1.5's views whole. The clock latency that the hand-off
+constraints state moved by 2.2 ps at most, inside the top's 10 ps. Scan
+patterns are per release: release 1.5 keeps the eight chains, their ports,
+clocks and lengths, but the order of the flip-flops in each chain is new
+(see Scan), so patterns generated for release 1.4 do not apply.
 
 Release 1.4
 -----------
@@ -300,8 +338,8 @@ Clocks
 the mean clock arrival at the block's registers, so balance the top's tree
 to the block's clock pin with that latency in view. The hand-off
 constraints of both grades state the latency that they assume, measured
-from the clock pin with the constraints' BUFx2 driving cell on the router's
-parasitics:
+from the clock pin with the constraints' BUFx2 driving cell on the layout's
+final parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -311,21 +349,22 @@ parasitics:
      - pclk
      - clk_core, release 1.2
    * - SS
-     - 238.37 ps
-     - 127.53 ps
+     - 239.09 ps
+     - 125.30 ps
      - 233.40 ps
    * - FF
-     - 147.11 ps
-     - 81.73 ps
+     - 149.26 ps
+     - 81.19 ps
      - 146.74 ps
 
-The sign-off runs report 239.5 ps at SS and 148.0 ps at FF for clk_core on
+The sign-off runs report 239.0 ps at SS and 149.2 ps at FF for clk_core on
 their own parasitics, against 233.5 and 147.1 ps for release 1.2, so the
-latency moved by 6.0 and 0.9 ps, inside the 10 ps that the top's balance
-allows. Clock skew at the registers is 23.4 ps (release 1.2: 34.4 ps), the
-port registers stay within 14.8 ps of the mean arrival (22.4 ps), and the
-clock slew is 29.5 ps. Each SRAM pin lies within 7 ps of the mean of its
-channel flip-flops at both corners.
+latency moved by 5.5 and 2.1 ps, inside the 10 ps that the top's balance
+allows. Every clk_core register lies within 11.6 ps of the mean arrival at
+SS (the shift mode's item over all 8,337 of them), the port registers
+within 9.5 ps, and the clock slew at TT is 25.2 ps. Each SRAM pin lies
+within 10 ps of the mean of its channel flip-flops at both corners (the
+flow's final report: -0.0 to -7.7 ps at SS, -4.8 to -9.3 ps at FF).
 
 Timing models
 -------------
@@ -352,45 +391,38 @@ beside the block's own port slack:
    * - Interface
      - Budget
      - Model at the top
-     - Block, router's parasitics
-     - Block, sign-off's parasitics
+     - Block, final parasitics
      - Sign-off
-   * - TX in (``tx_tdata[25]``)
+   * - TX in (``tx_tuser[1]``)
      - 450
-     - 337.0
-     - 322.4
-     - 324.9
-     - 305.1
+     - 301.0
+     - 292.6
+     - 272.2
    * - RX in (``rx_tuser[0]``)
      - 650
-     - 141.3
-     - 126.9
-     - 131.4
-     - 111.6
+     - 126.1
+     - 118.0
+     - 97.7
    * - cleaned RX out (``clean_tvalid``)
      - 650
-     - 118.4
-     - 136.8
-     - 133.5
-     - 153.4
+     - 115.1
+     - 127.0
+     - 147.4
    * - APB in (``apb_paddr[2]``)
      - 4,000
-     - 4,996.0
-     - 4,990.8
-     - 5,011.8
-     - 5,009.4
-   * - APB out (``apb_prdata[3]``)
+     - 4,964.7
+     - 4,959.6
+     - 4,948.3
+   * - APB out (``apb_pslverr``)
      - 4,000
-     - 5,763.0
-     - 5,774.4
-     - 5,773.2
-     - 5,786.7
+     - 5,764.2
+     - 5,775.8
+     - 5,787.3
    * - alarm
      - 4,000
-     - 5,801.6
-     - 5,813.1
-     - 5,812.8
-     - 5,826.3
+     - 5,798.3
+     - 5,810.0
+     - 5,821.5
 
 .. list-table:: The same at the 1.1 GHz grade, clk_core interfaces (ps); the pclk rows are those of 1.0 GHz
    :header-rows: 1
@@ -398,38 +430,36 @@ beside the block's own port slack:
    * - Interface
      - Budget
      - Model at the top
-     - Block, router's parasitics
-     - Block, sign-off's parasitics
+     - Block, final parasitics
      - Sign-off
-   * - TX in (``tx_tdata[25]``)
+   * - TX in (``tx_tuser[1]``)
      - 409.05
-     - 286.9
-     - 272.3
-     - 274.8
-     - 255.0
+     - 251.0
+     - 242.5
+     - 222.2
    * - RX in (``rx_tuser[0]``)
      - 590.85
-     - 109.5
-     - 95.1
-     - 99.6
-     - 79.8
+     - 94.2
+     - 86.2
+     - 65.9
    * - cleaned RX out (``clean_tvalid``)
      - 590.85
-     - 86.5
-     - 105.0
-     - 101.7
-     - 121.6
+     - 83.2
+     - 95.1
+     - 115.5
 
-The sign-off column differs from the others by a further 19.8 ps on
-clk_core and 13.4 ps on pclk, because the sign-off command counts each port
-budget from its reference register's late arrival (258.18 and 140.96 ps)
-rather than from the mean (238.37 and 127.53 ps). With that offset taken
-out, the model and sign-off agree within 15.2 ps on the clk_core interfaces
-at both grades (the model reads the cleaned output 15.2 ps more pessimistic
-and the TX input 12.1 ps less) and within 26.9 ps on the pclk interfaces,
-which keep about 5 ns. The block's budgets are therefore met by the margin
-that the sign-off column shows, and the model is safe to use at the top
-once the top keeps the 12 ps by which it reads the TX input high.
+Since release 1.5 the layout's final parasitics come from the same
+extraction as sign-off's, so the block reads the same on both (one column
+above). The sign-off column differs from the others by a further 20.5 ps on
+clk_core and 11.5 ps on pclk, because the sign-off command counts each port
+budget from its reference register's late arrival (259.54 and 136.80 ps)
+rather than from the mean (239.09 and 125.30 ps). With that offset taken
+out, the model and sign-off agree within 11.9 ps on every interface at both
+grades (``make liberty-slack``: the model reads the cleaned output 11.8 to
+11.9 ps more pessimistic and the TX input 8.3 to 8.4 ps less). The block's
+budgets are therefore met by the margin that the sign-off column shows, and
+the model is safe to use at the top once the top keeps the 9 ps by which it
+reads the TX input high.
 
 Resets and modes
 ----------------
@@ -469,15 +499,65 @@ flip-flops are left out.
      - 735
      - ``scan_in[7]`` to ``scan_out[7]``
 
+The order of the flip-flops in each chain is per release. Release 1.5's,
+traced from its routed netlist by ``make scan-sim`` into
+``build/verify/scan/chain_order.txt`` (each flip-flop's stage from
+``scan_in`` and the inversions before its scan input), begins and ends as
+follows; generate patterns from that file or from the netlist itself:
+
+.. list-table:: Chains of release 1.5's netlist
+   :header-rows: 1
+
+   * - Chain
+     - Inversions, ``scan_in`` to ``scan_out``
+     - First flip-flop (stage 1)
+     - Last flip-flop
+   * - 0
+     - 1,191
+     - ``u_basis.correction_q_first[23]``
+     - ``u_cdc_status.held_word[226]``
+   * - 1
+     - 1,191
+     - ``u_cdc_status.held_word[182]``
+     - ``u_regfile.bank_slice[2].antenna_slice[1].group_slice[1].tap[16]``
+   * - 2
+     - 1,209
+     - ``u_regfile.bank_slice[2].antenna_slice[1].group_slice[1].tap[24]``
+     - ``lane_slice[1].u_lms_lane.plus_difference[10]``
+   * - 3
+     - 1,211
+     - ``lane_slice[1].u_lms_lane.minus_sum[14]``
+     - ``lane_slice[0].u_mac_lane.product_q[2]``
+   * - 4
+     - 1,193
+     - ``lane_slice[0].u_mac_lane.tap_q[15]``
+     - ``u_regfile.bank_slice[1].antenna_slice[0].group_slice[3].entry[14]``
+   * - 5
+     - 1,217
+     - ``u_regfile.bank_slice[1].antenna_slice[0].group_slice[0].entry[1]``
+     - ``u_basis.square_q[14]``
+   * - 6
+     - 1,207
+     - ``u_basis.stage_request[2].antenna_held[1]``
+     - ``u_basis.stage_request[1].step_size.mu_c_held[1]``
+   * - 7
+     - 735
+     - ``u_cdc_status.receive_word[182]``
+     - ``u_apb_regs.antenna_config[23]``
+
+The flip-flop names are the netlist's, without the synthesis suffix
+(``$_DFF_P_`` and the like). Inversions beyond the chain's length come from
+inverters that the layout put on a link.
+
 To shift, hold both resets high, set ``test_mode`` and ``scan_en`` high, run
 both clocks at 10 ns, and clock 1,191 cycles to load or unload every chain.
 Drive ``scan_in`` and sample ``scan_out`` against the rising edge of the
 chain's clock. For a capture cycle, take ``scan_en`` low for one clock with
 ``test_mode`` still high. ``make scan-sim`` shifts a pattern through all
 eight chains of the routed netlist. The shift mode is signed off at 100 MHz
-with 833.7 ps of setup slack at SS (742.7 ps under the grade's
+with 832.5 ps of setup slack at SS (741.5 ps under the grade's
 configuration, where the one-period bound of the crossings is 909 ps) and
-13.8 ps of hold slack at FF. In
+5.8 ps of hold slack at FF (release 1.4: 833.7, 742.7 and 12.6 ps). In
 release 1.3.1 test mode opens every clock gate, the SRAM gates too, so every
 gated flip-flop shifts and captures. In release 1.4 ``scan_en`` opens them,
 so every gated flip-flop still shifts, and in a capture cycle only the groups
@@ -512,36 +592,42 @@ Power
 
 On the bench's sustained workload (run ``test=workload``, 29.6 us at one
 receive beat every four cycles at 1.0 GHz, 26.9 us at 909 ps), the sign-off
-runs give 23.13 mW for one block at TT at 1.0 GHz and 24.75 mW at the
-grade, against 22.66 mW for release 1.2 and a goal of 28.0 mW at each.
+runs give 22.99 mW for one block at TT at 1.0 GHz and 24.58 mW at the
+grade, against 23.13 and 24.735 mW for release 1.4 and a goal of 28.0 mW at
+each.
 
-.. list-table:: Power on the workload at TT (mW)
+.. list-table:: Power on the workload at TT (mW), by ``scripts/power_groups.py`` from each run's instance table
    :header-rows: 1
 
    * - Group
-     - Release 1.2
-     - Release 1.3, 1.0 GHz
-     - Release 1.3, 909 ps
-   * - SRAM macros
-     - 7.85
-     - 7.85
-     - 7.99
-   * - clock tree
-     - 2.48
+     - Release 1.4, 1.0 GHz
+     - Release 1.5, 1.0 GHz
+     - Release 1.5, 909 ps
+   * - SRAM macros (6.00 fixed)
+     - 7.86
+     - 7.86
+     - 8.00
+   * - clock tree and clock gates
      - 2.56
-     - 2.81
+     - 2.67
+     - 2.93
    * - sequential cells
-     - 5.61
      - 5.85
-     - 6.42
-   * - combinational cells
-     - 6.72
+     - 5.82
+     - 6.37
+   * - combinational cells, hold buffers among them
      - 6.86
-     - 7.53
+     - 6.64
+     - 7.28
    * - total
-     - 22.66
      - 23.13
-     - 24.75
+     - 22.99
+     - 24.58
+
+Release 1.4's groups come from run ``r14b``, a sign-off run of its layout
+rebuilt from its release commit (slack, power and clocks only). Release 1.5 saves 0.22 mW in
+the combinational group, mostly the hold buffers, and spends 0.11 mW more
+on the clock tree, whose root stage and new leaves drive more wire.
 
 The macro group holds more than Liberty's figure: the sign-off command adds
 the 1.5 mW per SRAM that the limits give for the drop analysis, 6.00 mW for
@@ -549,8 +635,8 @@ the four, to the macros' own clock energy and leakage. Each SRAM's Liberty
 charges 1.345 pJ on every clock edge whatever its enable is, so release 1.1
 spent 10.77 mW on the four clock pins. Release 1.2 clocks each macro only in
 its access cycles, two in sixteen on the workload. Leakage is 0.64 mW in
-release 1.3 (0.61 mW in release 1.2), with more SLVT cells (12.2% against
-5.6%). The SRAM figures are estimates,
+release 1.5 as in releases 1.3 and 1.4 (0.61 mW in release 1.2), with 14.2%
+SLVT cells (12.2% in release 1.4, 5.6% in release 1.2). The SRAM figures are estimates,
 because their Liberty is typical only, and the activity comes from a run
 without cell delays, so glitch power is left out. The sign-off command
 reports power at TT only, so leakage at SS was not measured.
@@ -558,7 +644,7 @@ reports power at TT only, so leakage at SS was not measured.
 The static IR-drop limit of 3% per rail applies to the whole path from the
 bumps to the cells, and the drops of the top's grid and of the block add. The
 block's own drop, fed at its M9 straps with 1.5 mW for each SRAM, is 0.18%
-on the worse rail (1.28 mV) at 1.0 GHz and 0.20% (1.41 mV) at the grade, so
+on the worse rail (1.26 mV) at 1.0 GHz and 0.20% (1.38 mV) at the grade, so
 up to 2.8% of each rail is left for the top's grid and bumps.
 
 Known points
@@ -568,7 +654,11 @@ Known points
   estimates.
 - The timing models' clock-to-output arcs are not derated (see Timing models).
 - The ``ID`` register reads version 1 up to release 1.3.1 and 2 from
-  release 1.4. Both grades of a release read the same version.
+  release 1.4; release 1.5 reads 2 as well, since its function and
+  registers are release 1.4's. Both grades of a release read the same
+  version. Which versions a later metal-only change can reach depends on
+  the version bits' tie cells, which release 1.5 keeps where release 1.4
+  left them; no such change has been tried on release 1.5.
 - In control logic the bench catches 18 of the 20 drawn mutants in release
   1.3.1 and the test-mode bench one more, and 19 of 20 in release 1.4, where
   sign-off sets mutant 98 aside as visible in scan only and draws another.
@@ -584,15 +674,20 @@ Known points
   hold buffers by up to 600 between runs.
 - Spare cells are 780 in 60 groups at release 1.2's rule, because the larger
   netlist fills four more tiles than release 1.2's 728 in 56.
-- No power recovery by slack was run after closure; both grades meet the
-  power goal without it. 5,067 of the 5,925 hold buffers sit on scan inputs
-  (run 018).
+- Release 1.5 downsizes logic with setup room on global routes (1,042
+  cells, 30.1 um2) but runs no recovery by slack after closure. It has 637
+  hold buffers, 78 of them on scan inputs (release 1.4: 5,925 and 5,067).
+- The spare groups hold no hold-buffer cell, and release 1.5's hold slack
+  at FF is +5.8 ps, so a later metal-only change that lengthens no path but
+  speeds one up has little hold room and only BUFx2 spares to mend it.
 - Up to release 1.3.1 every clock gate's test enable is ``test_mode``, so
   no scan capture exercises a functional enable (review row Q5). Release 1.4
-  moves it to ``scan_en``. In RTL no run raises ``scan_en``, so the gates'
-  test enables are checked only on the netlist (``make gate-enables``),
-  and a load condition lost behind a gate shows in no RTL run (the drawn
-  mutant 98 of that kind is set aside by sign-off as visible in scan only).
+  moves it to ``scan_en``. Release 1.5 adds an RTL case that raises
+  ``scan_en`` during traffic (``make scan-traffic``). In it the taps and
+  the LMS step terms load behind their gates alone, so 43 of its 96 runs
+  differ from the model with ``scan_en`` high; they are listed misses. In
+  the netlist ``scan_en`` high shifts the chains, so this does not arise in
+  use, and the RTL stays frozen.
 - In the four-state reset simulation ``scan_out`` in test mode is checked
   after a scan load rather than right after reset, because the last
   flip-flop of a chain holds data that no reset clears.

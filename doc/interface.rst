@@ -225,8 +225,9 @@ an unmapped address returns zero. Writes honour ``apb_pstrb`` byte by byte.
      - ``ID``
      - RO
      - 0x544C_VVLL
-     - [31:16] 0x544C, [15:8] version VV (1 up to release 1.3.1, 2 from
-       release 1.4), [7:0] FIR_LENGTH (LL)
+     - [31:16] 0x544C, [15:8] version VV (1 up to release 1.3.1, 2 in
+       releases 1.4 and 1.5, whose function and registers are the same),
+       [7:0] FIR_LENGTH (LL)
    * - 0x008
      - ``THRESHOLD``
      - RW

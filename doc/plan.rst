@@ -968,12 +968,14 @@ it; the APB budgets, scan shift, uncertainties and derates do not.
      - the same
    * - hold margin after routing
      - 15 ps at FF on extracted wires, given by the ECO stage, above the
-       8 ps hold uncertainty
+       8 ps hold uncertainty, up to release 1.4; from release 1.5, 2 ps
+       on OpenROAD's extraction, 3 ps after the tree and global route, and
+       5 ps on every port's minimum delays in the layout (Release 1.5)
      - the same
    * - hold into the SRAMs
      - the macro's own 50 ps hold time, at every corner, with no margin
-       added; the macro has a typical view only, so its figures are
-       estimates
+       added beyond the flow's register margins; the macro has a typical
+       view only, so its figures are estimates
      - the same
    * - SLVT cells
      - at most 25% of cells
@@ -1277,13 +1279,211 @@ groups are left.
 Release 1.5
 -----------
 
-Release 1.5 is a new layout of release 1.4's function. Its RTL is release
-1.3.1's with release 1.4's change folded in: the ``ID`` register reads
-0x544C_02LL (version 2), and every clock gate, the SRAM gates among them, takes
-``scan_en`` as its test enable. The reference model, the vector generator
-and the test-mode testbench are release 1.4's. The RTL freezes at the fold
-commit.
+Release 1.5 is a new layout of release 1.4's function in the same outline,
+pins, macros and macro placement, floorplan, power grid and clock plan. Its
+purpose is the cell area that release 1.4 spent on hold buffers: 5,925 of
+its 56,908 placed cells, 472.6 um2 of 8,273.9 um2, 5,067 of them on scan
+inputs.
 
-The version bits keep their own tie cells and the spare cells stay in the
-layout, so that a later release can again change the version, or mend a
+Function and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is release 1.3.1's with release 1.4's change folded in: the ``ID``
+register reads 0x544C_02LL (version 2), and every clock gate, the SRAM gates
+among them, takes ``scan_en`` as its test enable. The reference model, the
+vector generator and the test-mode testbench are release 1.4's. The function
+and registers do not change, so ``ID`` keeps version 2. **The RTL freezes at
+commit** ``3036b07`` (the fold). A later RTL change needs a reason from a
+report, a review or a failing test.
+
+The version bits keep their own tie cells, and the spare cells stay by the
+same rule as before (one group of 13 cells in each 15 um tile whose logic
+covers at least a quarter of it): 780 cells in 60 groups, 63.9 um2, 0.84% of
+the function's area. A later release can again change the version, or mend a
 fault, in metal alone.
+
+Causes
+~~~~~~
+
+An SDFH flip-flop's clock to QN at FF is at least 26.8 ps (falling; 25.5 ps
+after the 5% early derate) and its SI hold constraint at most about 12 ps, so
+a link between flip-flops on one clock-tree leaf keeps about +5.5 ps of hold
+slack after the 8 ps uncertainty with no buffer. Release 1.4's flow lost
+that slack in four ways:
+
+#. it repaired hold to 10 ps after the tree and global route and to 15 ps on
+   the routed layout, on top of the uncertainty;
+#. it stitched the chains by location before the tree existed, so links
+   crossed leaves and gates (up to 23.4 ps of skew);
+#. its parasitics of the routed layout came from the router's own
+   extraction, which gave up to a fifth more wire capacitance than the
+   kit's extraction rules and hold slack up to 10.7 ps better than
+   sign-off's (run record 020), which the fixed margins had been covering;
+#. its pattern for weak cells barred the kit's hold buffers.
+
+Scan order
+~~~~~~~~~~
+
+The chains are stitched at placement, group by group. A group is the set of
+flip-flops that one clock gate drives, taken from each gate's loads, or the
+ungated flip-flops of a clock. From the scan pin, each next group is the
+one whose centre lies nearest the last flip-flop, and it is stitched whole in
+nearest-neighbour order from there. Each clock's order is then cut into
+chains of equal length, so a chain leaves a group only at the group's end or
+at its own end. After the clock tree
+is built, the order within each run of one group in a chain follows the
+tree's leaves: the leaves are visited in nearest-neighbour order and the
+flip-flops of each leaf in turn, so each chain keeps its groups, its length
+and its ports. Link buffers that the reorder leaves without a load are
+removed. The eight chains keep their ports and clocks (seven on clk_core of
+1,191 flip-flops and one on pclk of 735), balanced to within one flip-flop.
+The floorplan check tests group contiguity and balance on the placed and on
+the final layout (``make check-floorplan``; ``make
+check-floorplan-chains-fails`` shows it failing on a split group and an
+unbalanced chain).
+
+On the layout of this release the reorder cut the links that cross leaves
+from 1,213 to 453 and lengthened the chains' flip-flop to flip-flop wire
+from 18,727 to 20,701 um (``reports/scan_reorder.txt``), against 21,452 um
+with release 1.4's order on the same RTL.
+
+``scan_en`` in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout constraints give ``scan_en`` minimum input delays from both
+clocks at their mean arrivals, so its hold is timed as in the sign-off's
+shift mode, with the same cross-domain hold exceptions (the tester holds ``scan_en`` for a whole shift cycle, so a
+launch on one clock has no hold check at the other clock's SE pins). Every
+repair stage therefore sees the SE pins of the clock gates and flip-flops.
+Its setup, against the 100 MHz shift clock, is not repaired in the flow;
+it is signed off in the shift mode (+832.5 ps at SS in run ``r7``). The
+sign-off's shift mode and the hand-off shift constraints take the same
+file, ``constraints/tuba_tlc_shift_capture.sdc``.
+
+Extraction and hold margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD extracts the routed layouts (before the ECO and after it) with the
+kit's extraction rules and the cut resistances of the kit's wire settings,
+as sign-off extracts. The margins are then derived from the largest
+difference between the flow's hold slack and sign-off's at FF, endpoint by
+endpoint, on endpoints under 40 ps at sign-off (``make hold-difference``):
+
+.. list-table:: Flow minus sign-off hold slack at FF, largest by endpoint kind (ps)
+   :header-rows: 1
+
+   * - Layout and parasitics
+     - D
+     - SI
+     - SRAM input
+     - Port paths
+   * - ``base`` (release 1.4's flow, folded RTL), router's extraction
+     - +3.83
+     - +7.25
+     - +10.71
+     - +1.33
+   * - ``r1`` (release 1.5's flow, first layout), router's extraction
+     - +3.41
+     - +8.08
+     - +8.75
+     - +4.71
+   * - ``r1``, OpenROAD's extraction
+     - +0.07
+     - +0.09
+     - +0.84
+     - +1.09
+   * - ``r7`` (release 1.5's layout), OpenROAD's extraction
+     - +0.09
+     - +0.08
+     - +0.81
+     - +1.65 (-3.35 with the 5 ps allowance)
+
+.. list-table:: Hold margins of the flow
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Derivation
+   * - ECO on the routed layout (``eco_hold_margin``)
+     - 2 ps
+     - the largest difference at a register or SRAM input with OpenROAD's
+       extraction (0.84 ps, at an SRAM input; 0.09 ps at flip-flops), and an
+       allowance of 1 ps, not measured, for the nets that the ECO routes
+       again
+   * - repair after the tree and global route (``hold_margin``)
+     - 3 ps
+     - the ECO's 2 ps and an allowance of 1 ps, not measured, for
+       estimated against routed wires; setup repair after it may take some
+       back, which the ECO restores
+   * - port paths (``port_hold_allowance`` in the layout constraints)
+     - 5 ps on every port's minimum input and output delay
+     - the largest port difference seen on any recorded layout, 5 ps on
+       ``tx_tdata[60]`` in run 005 with the router's extraction (4.7 ps on
+       ``r1``; 1.1 to 1.7 ps with OpenROAD's); a port path's difference
+       also depends on the reference register that each timer picks for
+       the clock arrival, so it is carried in the layout's port delays as
+       a bound over layouts rather than in the register margin. The
+       hand-off constraints keep minimum delays of 0 from the mean arrival.
+
+``make hold-difference`` fails when an endpoint's difference exceeds its
+margin, and the ECO stage is then run again with the margin raised. On
+release 1.5's layout no endpoint exceeded it: 11,324 endpoints compared
+against sign-off run ``r7`` at 909 ps.
+
+Hold cells
+~~~~~~~~~~
+
+Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which every
+other step still bars. At FF they give 297 to 396 ps of delay per um2 against
+200 for BUFx2, with output slews under 20 ps (``make hold-cell-table``), so
+they are kept. The routed layout has 637 hold buffers: 616 HB cells, 17
+BUFx2 and 4 BUFx4 (``make hold-buffer-table``).
+
+Sizing and the clock root
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On global routes, a logic cell with more than 60 ps of setup slack at SS and
+909 ps takes the smallest size that keeps the slack through it above 40 ps
+and its output slew under 120 ps. This resized 1,042 cells and recovered
+30.1 um2 (run record 020). Without the slew bound it left 189 slew misses.
+
+Without it, the new flow's clk_core mean arrival at sign-off was 219.0 ps
+at SS and 137.7 ps at FF (runs ``r6``), 14.5 and 9.4 ps earlier than
+release 1.2's 233.5 and 147.1 ps, against the bound of 10 ps. One BUFx12f
+after the root buffer, placed at it, adds one stage: sign-off gives 239.0
+and 149.2 ps (runs ``r7``), 5.5 and 2.1 ps from release 1.2's.
+
+Results
+~~~~~~~
+
+Sign-off runs ``r7`` judged the layout under both configurations
+(SIGNOFF PASS, 29 checks, figures recorded) and the release runs
+``rel15`` and ``rel15g`` with the release bars (SIGNOFF PASS, 30 checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5 at 1.0 GHz
+     - Release 1.5 at 909 ps
+   * - cell area (goal at most 8,050 um2)
+     - 8,273.9 um2
+     - 7,823.4 um2
+     - the same
+   * - hold buffers, all / on scan inputs
+     - 5,925 / 5,067
+     - 637 / 78
+     - the same
+   * - power on the workload at TT
+     - 23.13 / 24.735 mW
+     - 22.99 mW
+     - 24.58 mW
+   * - setup at SS, hold at FF, shift hold
+     - +111.5 / +40.0, +13.8, +12.6 ps
+     - +97.7, +5.8, +5.8 ps
+     - +36.1, +5.8, +5.8 ps
+   * - clk_core mean arrival SS / FF
+     - 239.5 / 148.0 ps
+     - 239.0 / 149.2 ps
+     - the same

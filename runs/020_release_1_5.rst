@@ -54,41 +54,222 @@ paths carry 5 ps in their minimum delays, the largest port difference seen
 Results
 -------
 
-.. list-table:: Release 1.4 against run ``r6`` (release 1.5 flow without the root stage)
+Sign-off runs ``r7`` judged the layout of commit ``1f1f5ff`` (with the root
+stage) under both configurations: SIGNOFF PASS with 29 checks, figures
+written to ``runs/signoff.csv`` with ``--record``. The release runs
+``rel15`` and ``rel15g`` (``--release``) then gave SIGNOFF PASS with 30
+checks, the record compared. Release 1.4's columns come from its release
+commit's layout, rebuilt under ``build/release14`` and judged by run
+``r14b`` (slack, power and clocks only) and by ``make hold-buffer-table`` on
+its DEF.
+
+.. list-table:: Release 1.4 against release 1.5 (runs ``r14b`` and ``r7``)
    :header-rows: 1
 
    * - Figure
      - Release 1.4
-     - ``r6``
-   * - cell area
+     - Release 1.5
+   * - cell area (sign-off ``cell_area_um2``)
      - 8,273.9 um2
-     - 7,823.1 um2
-   * - hold buffers, all / scan inputs
-     - 5,925 / 5,067
-     - 646 / 79 (HB1 to HB4 590, BUFx2 and BUFx4 18)
-   * - power at TT, 1.0 GHz / 909 ps
-     - 23.13 / 24.735 mW
-     - 22.79 / 24.36 mW
-   * - setup at SS, 1.0 GHz / 909 ps; hold at FF
-     - +111.5 / +40.0 ps; +13.8 ps
-     - +105.9 / +44.8 ps; +7.9 ps
-   * - clk_core mean arrival SS / FF
+     - 7,823.4 um2
+   * - placed cells, synthesized cells
+     - 56,908; 47,891
+     - 51,562; 47,562
+   * - hold buffers, all
+     - 5,925 (BUFx2 4,529, BUFx4 1,396)
+     - 637 (HB1 413, HB2 106, HB3 74, HB4 23, BUFx2 17, BUFx4 4)
+   * - hold buffers on D inputs / scan inputs / both / SRAM inputs / other
+     - 475 / 5,067 / 32 / 343 / 8
+     - 311 / 78 / 0 / 232 / 16
+   * - hold buffers by unit: LMS write-back, basis, transmit intake,
+       sequencer, register bank, receive path
+     - 1,660; 992; 1,120; 583; 542; 344
+     - 22; 98; 139; 14; 32; 85
+   * - power at TT, 1.0 GHz: macros, clock, sequential, combinational
+     - 7.86, 2.56, 5.85, 6.86 mW; 23.13 mW
+     - 7.86, 2.67, 5.82, 6.64 mW; 22.99 mW
+   * - power at TT, 909 ps
+     - 24.735 mW
+     - 24.58 mW
+   * - setup at SS, functional, 1.0 GHz / 909 ps
+     - +111.5 / +40.0 ps
+     - +97.7 / +36.1 ps
+   * - hold at FF, functional / shift
+     - +13.8 / +12.6 ps
+     - +5.8 / +5.8 ps
+   * - shift setup at SS, 1.0 GHz configuration
+     - +833.7 ps
+     - +832.5 ps
+   * - clk_core mean arrival SS / FF (release 1.2: 233.5 / 147.1)
      - 239.5 / 148.0 ps
-     - 219.0 / 137.7 ps
-   * - scan chain wire (flop to flop)
-     - 21,452 um (``base``)
-     - about 20,700 um, 454 leaf crossings (1,213 before the reorder)
+     - 239.0 / 149.2 ps
+   * - clk_core registers from the mean at SS, all / port registers
+     - not taken / 14.8 ps
+     - 11.6 / 9.5 ps
+   * - clock slew at TT
+     - 29.5 ps
+     - 25.2 ps
+   * - scan chain wire, flip-flop to flip-flop
+     - 21,452 um (run ``base``: release 1.4's flow on the folded RTL)
+     - 20,701 um (18,727 before the reorder), 453 links across leaves
+       (1,213 before)
+   * - routed wire (sign-off ``wire_length_um``)
+     - 333,210 um
+     - 331,792 um
+   * - SLVT share, IR drop at 1.0 GHz
+     - 12.2%, 0.18%
+     - 14.2%, 0.18%
+
+By group (``make timing-compare`` between ``r14b`` and ``r7`` at 1.0 GHz):
+
+.. list-table:: Worst slack by group, release 1.4 and release 1.5 (ps)
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS
+     - Hold at FF, functional
+     - Hold at FF, shift
+   * - Receive path
+     - +111.5, +97.7
+     - +14.3, +9.0
+     - +14.3, +9.0
+   * - Basis generator products
+     - +131.0, +127.1
+     - +14.3, +7.6
+     - +13.4, +7.6
+   * - MAC lanes
+     - +131.6, +132.3
+     - +14.0, +8.2
+     - +14.0, +8.2
+   * - Transmit intake
+     - +157.7, +149.6
+     - +14.4, +9.2
+     - +12.6, +9.2
+   * - LMS write-back and register-file write ports
+     - +177.2, +152.2
+     - +14.2, +9.8
+     - +14.2, +9.8
+   * - Sequencer, other
+     - +251.1, +197.0
+     - +14.4, +10.7
+     - +14.4, +10.7
+   * - Register bank and crossings' pclk side
+     - +444.5, +422.7
+     - +13.8, +5.8
+     - +13.8, +5.8
+   * - SRAM paths
+     - +620.3, +572.3
+     - +16.7, +19.6
+     - +16.7, +19.6
+
+Hold fell by 4 to 8 ps in every register group, as the margins meant it to:
+the flow now repairs to 2 ps above sign-off's view rather than 15 ps above
+its own. The worst hold endpoint, ``u_cdc_status.held_word[21]`` SI at
++5.8 ps, is a scan link inside one gate group. Setup at the receive ports
+fell by 13.8 ps: the worst path now runs from ``rx_tuser[0]`` to
+``u_rx_path.port_antenna[0]`` (release 1.4's worst endpoint,
+``port_decoded[2]``, gained 3.5 ps). The clock tree costs 0.11 mW more
+and the combinational group 0.22 mW less, so power fell by 0.14 mW at
+1.0 GHz and 0.16 mW at 909 ps, against the 0.24 mW that the plan's review
+expected from the hold buffers alone.
+
+The flow-to-sign-off hold difference on this layout (``make
+hold-difference`` against ``r7`` at 909 ps, 11,324 endpoints under 40 ps)
+is at most +0.09 ps at D pins, +0.08 ps at scan inputs and +0.81 ps at SRAM
+inputs, within the ECO's 2 ps, and -3.35 ps on port paths with the 5 ps
+allowance, so the ECO stage was not run again.
 
 The HB cells give 297 to 396 ps of delay per um2 at FF against 200 for
 BUFx2 (``make hold-cell-table``), with output slews under 20 ps.
+
+Runs ``r6`` (the same flow without the root stage) had given a clk_core mean
+arrival of 219.0 / 137.7 ps, 14.5 ps early at SS against the 10 ps bound;
+the root stage moved it to 239.0 / 149.2 ps.
 
 Attempts that failed or were not kept: ``repair_timing -recover_power``
 recovered no area and rebuilt 74 cones; ``set_opt_config -spend_slack``
 changed nothing; the project's own downsizing without a slew bound left 189
 slew misses and a global-route overflow, and with a bound of 120 ps it
-recovered 30.1 um2. A root stage placed by the tool left one M4 edge over
-capacity under an SRAM; placed at the root buffer it left none.
+recovered 30.1 um2 over 1,042 cells. A root stage placed by the tool left
+one M4 edge over capacity under an SRAM; placed at the root buffer it left
+none. Changing the M4 adjustment and ``global_route -congestion_iterations
+100`` did not remove that edge.
 
-Open: the layout of commit ``1f1f5ff`` with the root stage has flow figures
-only, and no sign-off, record, release run or fresh-clone check was made on
-it.
+Sign-off report excerpts
+------------------------
+
+Runs ``r7`` (``--record``), on the working tree of commit ``1f1f5ff`` with
+six threads each side by side::
+
+    SIGNOFF PASS tuba_tlc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tuba_tlc_1100mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Run ``rel15`` (``--release``, 1.0 GHz), check by check::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  grid         7 of 7 items passed, 43 s
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  macros       7 of 7 items passed, 120 s
+    PASS  frozen       6 of 6 items passed, 212 s
+    PASS  equiv        6 of 6 items passed, 265 s
+    PASS  crossings    7 of 7 items passed, 278 s
+    PASS  lvs          7 of 7 items passed, 287 s
+    PASS  coverage     8 of 8 items passed, 435 s
+    PASS  routing      6 of 6 items passed, 657 s
+    PASS  bench        16 of 16 items passed, 814 s
+    PASS  parasitics   3 of 3 items passed, 880 s
+    PASS  electrical   13 of 13 items passed, 880 s
+    PASS  slack        39 of 39 items passed, 881 s
+    PASS  corners      11 of 11 items passed, 881 s
+    PASS  power        4 of 4 items passed, 942 s
+    PASS  rtl          7 of 7 items passed, 1048 s
+    PASS  ir           2 of 2 items passed, 1087 s
+    PASS  drc          3 of 3 items passed, 1320 s
+    PASS  gatesim      24 of 24 items passed, 1323 s
+    PASS  exceptions   3 of 3 items passed, 1425 s
+    PASS  clocks       16 of 16 items passed, 1425 s
+    PASS  constrained  19 of 19 items passed, 1425 s
+    PASS  sdc          21 of 21 items passed, 1426 s
+    PASS  mutants      2 of 2 items passed, 1435 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tuba_tlc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run ``rel15g`` (``--release``, 909 ps)::
+
+    SIGNOFF PASS tuba_tlc_1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Selected items of ``rel15`` (``report.json``)::
+
+    slack  setup/func/SS   0.09774 ns   rx_tuser[0] to u_rx_path.port_antenna[0]/D
+    slack  hold/func/FF    0.005775 ns  u_cdc_status.held_word[22]/QN to u_cdc_status.held_word[21]/SI
+    slack  setup/shift/SS  0.83246 ns   u_cdc_config.held_word[67]/QN to u_cdc_config.receive_word[67]/D
+    clocks port_skew/func/SS/clk_core  0.009501 ns (at most 0.05), mean 0.239
+    clocks port_skew/func/FF/clk_core  0.0077182 ns, mean 0.1492
+    power  total  22.99 mW on the run test=workload, mode func, corner TT
+    ir     drop/VSS  0.17986 % (at most 3)
+
+Not run or not checked
+----------------------
+
+- The clk_core skew over all registers is taken from the shift mode's
+  port-skew item (largest distance from the mean), which is not the same
+  measure as release 1.2's and 1.4's skew figures; release 1.4's was not
+  taken that way.
+- ``make hold-difference`` compares FF only, on the 909 ps run, and leaves
+  out clock-gate enables and reset pins; hold at SS (+20.5 ps) and at
+  1.0 GHz (+5.8 ps) is judged by sign-off alone.
+- Release 1.4's 909 ps power was not split by group; its total is its
+  release run's.
+- The seed 2 mutant draw (27 of 30, 18 of 20 in control) leaves survivors
+  6, 13, 32, 101 and 109 with no new tests yet.
+- The test-mode bench's must-fail run (``eco14-test-mode-fails``) went with
+  release 1.4's build, so its ID and frozen-antenna checks have no must-fail
+  run on main.

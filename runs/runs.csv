@@ -66,3 +66,10 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019_release_1_4,2026-12-22,b324724,signoff,40.0,0.0,13.8,0,0,11175,eco14g: release 1.4 at the 909 ps grade on the same layout; SIGNOFF PASS with 29 checks and the record written; shift setup +742.7 ps and hold +12.6 ps; 24.735 mW; IR 0.20%; 275.03 Msps
 019_release_1_4,2026-12-22,76be6cc,formal,,,,,,,proof103: make proof-mutant-103 and its three other cases; mutant 103 proved invisible in functional mode (436 s) and in test mode with release 1.4's gates (450 s); counterexamples for release 1.3.1's test mode (29 s) and for partial_valid stuck at 0 (175 s)
 019_release_1_4,2026-12-22,4972625,signoff,111.5,0.0,13.8,0,0,11175,final14: make signoff SIGNOFF_FLAGS=--release in a fresh clone of the release commit beside the lock; release 1.3.1's layout byte for byte and release 1.4's equal to eco14's; 16 of 16 and 18 of 18 own steps; all four configurations SIGNOFF PASS with 30 checks and the release bars; 78 min; make ci on 4972625 25 of 25 in 15 min 53 s
+020_release_1_5,2026-12-22,3036b07,flow,,,,,,,base: release 1.4's flow on the folded RTL; flow minus sign-off hold at FF up to +3.83 ps at D +7.25 at SI +10.71 at SRAM inputs with the router's extraction; scan chain wire 21452 um
+020_release_1_5,2026-12-22,1f1f5ff,flow,,,,,,,r1: first layout of the release 1.5 flow; flow minus sign-off hold up to +8.08 ps at SI with the router's extraction and +0.84 ps with OpenROAD's extraction of the same layout
+020_release_1_5,2026-12-22,1f1f5ff,signoff,105.9,0.0,7.9,0,0,10724,r6: working tree of 1f1f5ff without the clk_core root stage at both grades; every check passed but record (release 1.4's figures); 646 hold buffers; 22.79 and 24.36 mW; setup +44.8 ps at 909 ps; clk_core mean arrival 219.0 and 137.7 ps (14.5 ps early at SS)
+020_release_1_5,2026-12-22,1f1f5ff,signoff,97.7,0.0,5.8,0,0,10724,r7: layout of 1f1f5ff with the root stage at 1.0 GHz; SIGNOFF PASS with 29 checks; figures recorded; 22.99 mW; clk_core mean arrival 239.0 and 149.2 ps; 637 hold buffers with 78 on scan inputs
+020_release_1_5,2026-12-22,1f1f5ff,signoff,36.1,0.0,5.8,0,0,10724,r7 at the 909 ps grade: SIGNOFF PASS with 29 checks; figures recorded; 24.58 mW; 275.03 Msps
+020_release_1_5,2026-12-22,1f1f5ff,signoff,97.7,0.0,5.8,0,0,10724,rel15 and rel15g: signoff --release at both grades on the layout of r7; SIGNOFF PASS with 30 checks each and the record compared
+020_release_1_5,2026-12-22,4972625,signoff,111.5,0.0,13.8,0,0,11175,r14b: release 1.4's layout rebuilt from its release commit; slack power and clocks only; 23.13 mW by group for the before-and-after table of run 020
