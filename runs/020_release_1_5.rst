@@ -271,5 +271,7 @@ Not run or not checked
 - The seed 2 mutant draw (27 of 30, 18 of 20 in control) leaves survivors
   6, 13, 32, 101 and 109 with no new tests yet.
 - The test-mode bench's must-fail run (``eco14-test-mode-fails``) went with
-  release 1.4's build, so its ID and frozen-antenna checks have no must-fail
-  run on main.
+  release 1.4's build. ``make test-mode-bench-fails`` (in CI) replaces it:
+  the bench fails on a copy of the RTL with version 1 and the gates' test
+  enables on ``test_mode`` (``ID reads 544c0106``, and the frozen antenna's
+  cleaned beats wrong from cycle 894).

@@ -12,7 +12,7 @@ QUIET_LOG := grep -v '^read \|^\[INFO\|^generated-by\|^wrote '
 layout = $(MAKE) --no-print-directory $(BUILD)/$(1) && mkdir -p $(CHECK_LOGS)
 
 # Continuous integration
-CI_STEPS := grade-design grade-design-fails signoff-ci signoff-ci-1100mhz bench-test-mode-fails vectors-current bench-period-fails \
+CI_STEPS := grade-design grade-design-fails signoff-ci signoff-ci-1100mhz bench-test-mode-fails test-mode-bench-fails vectors-current bench-period-fails \
 	flow-check flow-check-fails \
 	equivalence equivalence-fails early-ci early-ci-1100mhz \
 	check-floorplan check-floorplan-fails check-floorplan-chains-fails slvt-share slvt-share-fails port-slack port-slack-fails \

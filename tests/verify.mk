@@ -5,7 +5,7 @@ VERIFY_TIME_LIMIT := 600
 FAKERAM_MODEL := tb/models/fakeram_256x64.v
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails verify-netlist bench-test-mode-fails vectors-current bench-period-fails
+.PHONY: scan-sim scan-sim-fails xprop-sim xprop-sim-fails verify-netlist bench-test-mode-fails test-mode-bench-fails vectors-current bench-period-fails
 
 # Netlist under test
 # The routed netlist is taken once the flow has written it. Until then the
@@ -145,6 +145,43 @@ bench-test-mode-fails: $(TIE_MODELS)
 	if ! grep -q "apb_pready is 0 with the bank out of reset" $$log || ! grep -q "no cleaned beat" $$log; then \
 		echo "bench-test-mode-fails: FAIL, the run failed for another reason"; exit 1; fi; \
 	echo "bench-test-mode-fails: PASS, the test_mode run failed without the bypass"
+
+# Test-mode bench on release 1.3.1's two differences
+# The test-mode bench must fail on a copy of the RTL that reads version 1 and
+# gives the gates' test enables test_mode, as release 1.3.1 did: on the ID
+# read, and on the frozen antenna, whose taps open gates would let adapt.
+# The copy is made from the RTL by two edits, each checked to have taken.
+TEST_MODE_OLD_DIR := $(VERIFY_DIR)/test_mode_bench_old
+TEST_MODE_OLD_VERSION := s/TIEHIx1_ASAP7_75t_L u_bit_0 (.H (version\[1\]));/TIELOx1_ASAP7_75t_L u_bit_0 (.L (version[1]));/; \
+	s/TIELOx1_ASAP7_75t_L u_bit_1 (.L (version\[0\]));/TIEHIx1_ASAP7_75t_L u_bit_1 (.H (version[0]));/
+TEST_MODE_OLD_ENABLES := s/\(\.scan_en *\)(scan_en)/\1(test_mode)/
+
+test-mode-bench-fails: $(TIE_MODELS)
+	@rm -rf $(TEST_MODE_OLD_DIR); mkdir -p $(TEST_MODE_OLD_DIR); \
+	echo "test-mode bench on a copy of the RTL with version 1 and the gates' test enables on test_mode, which must fail"; \
+	for file in $(RTL); do \
+		case $$(basename $$file) in \
+			tlc_version.v) sed '$(TEST_MODE_OLD_VERSION)' $$file ;; \
+			tuba_tlc.v) sed '$(TEST_MODE_OLD_ENABLES)' $$file ;; \
+			*) cat $$file ;; \
+		esac > $(TEST_MODE_OLD_DIR)/$$(basename $$file); \
+		echo $(TEST_MODE_OLD_DIR)/$$(basename $$file) >> $(TEST_MODE_OLD_DIR)/files.f; \
+	done; \
+	if [ $$(grep -c 'TIEHIx1' $(TEST_MODE_OLD_DIR)/tlc_version.v) -ne 1 ] || ! grep -q 'u_bit_1 (.H (version\[0\]))' $(TEST_MODE_OLD_DIR)/tlc_version.v; then \
+		echo "test-mode-bench-fails: FAIL, the version edit did not take"; exit 1; fi; \
+	if grep -q '(scan_en)' $(TEST_MODE_OLD_DIR)/tuba_tlc.v || ! grep -q '\.scan_en *(test_mode)' $(TEST_MODE_OLD_DIR)/tuba_tlc.v; then \
+		echo "test-mode-bench-fails: FAIL, the test-enable edit did not take"; exit 1; fi; \
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.v $(TIE_MODELS) $(FAKERAM_MODEL) tb/tuba_tlc_test_mode_tb.sv >> $(TEST_MODE_OLD_DIR)/files.f; \
+	log=$(TEST_MODE_OLD_DIR)/run.log; \
+	timeout $(VERIFY_TIME_LIMIT) $(call SIMULATE,$(TEST_MODE_OLD_DIR)/files.f,tuba_tlc_test_mode_tb,+test=test_mode_antennas +period_ns=1) > $$log 2>&1; \
+	grep -m 1 "^ERROR .*ID reads" $$log; grep -m 2 "^ERROR .*frozen antenna" $$log; \
+	if grep -q "^BENCH PASS" $$log || ! grep -q "^BENCH FAIL" $$log; then \
+		echo "test-mode-bench-fails: FAIL, the run did not fail"; exit 1; fi; \
+	if ! grep -q "^ERROR .*ID reads 544c01" $$log; then \
+		echo "test-mode-bench-fails: FAIL, the run did not fail on the ID"; exit 1; fi; \
+	if ! grep -q "^ERROR .*beat of frozen antenna" $$log; then \
+		echo "test-mode-bench-fails: FAIL, the run did not fail on the frozen antenna"; exit 1; fi; \
+	echo "test-mode-bench-fails: PASS, the copy failed on the ID and on the frozen antenna's taps"
 
 # Vectors of each clk_core period
 # The testbench reads the vectors of its run's period, tests/cases at 1.0 ns

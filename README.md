@@ -119,8 +119,6 @@ give each one.
   `make scan-traffic` differ from the model (listed misses): the taps and
   LMS step terms load behind their gates alone. In the netlist `scan_en`
   shifts the chains, so this does not arise in use; the RTL stays frozen.
-- The test-mode bench's must-fail run left with release 1.4's build, so its
-  ID and frozen-antenna checks have no must-fail run on main.
 - `ID` reads version 2 in releases 1.4 and 1.5 alike; scan patterns are per
   release, since release 1.5's chain order is new.
 - The spare groups hold no hold-buffer cell, and hold at FF is +5.8 ps, so
