@@ -268,8 +268,24 @@ Not run or not checked
   1.0 GHz (+5.8 ps) is judged by sign-off alone.
 - Release 1.4's 909 ps power was not split by group; its total is its
   release run's.
-- The seed 2 mutant draw (27 of 30, 18 of 20 in control) leaves survivors
-  6, 13, 32, 101 and 109 with no new tests yet.
+- The mutant draw with ``--seed 2`` (run ``seed2``, ``signoff run --only
+  mutants --seed 2`` on commit ``7200cf4``) caught 27 of 30 (90%, two more
+  proved equivalent and one set aside as scan-only) and 18 of 20 in control
+  logic (90%; 17 by the design's own bench). Its survivors have no new test
+  yet:
+
+  - 6: ``u_basis.x1_cross[7]`` inverted (``rtl/tlc_basis.v`` line 128);
+  - 13: ``u_sequencer.mac_group[1]`` stuck at 1 (``rtl/tlc_sequencer.v``
+    line 330);
+  - 32: bit 13 of the reset value of
+    ``u_tx_intake.history_slice[1].transmit_count_last`` inverted
+    (``rtl/tlc_tx_intake.v`` line 182);
+  - 101 (control): ``receive_accept`` stuck at 1 as the condition that
+    sets ``u_sequencer.antenna_slice[1].anchored`` (``rtl/tlc_sequencer.v``
+    line 265);
+  - 109 (control): bit 12 of the reset value of
+    ``u_sequencer.antenna_slice[2].receive_count`` stuck at 0
+    (``rtl/tlc_sequencer.v`` line 254).
 - The test-mode bench's must-fail run (``eco14-test-mode-fails``) went with
   release 1.4's build. ``make test-mode-bench-fails`` (in CI) replaces it:
   the bench fails on a copy of the RTL with version 1 and the gates' test
