@@ -256,6 +256,29 @@ Selected items of ``rel15`` (``report.json``)::
     power  total  22.99 mW on the run test=workload, mode func, corner TT
     ir     drop/VSS  0.17986 % (at most 3)
 
+Fresh-clone checks
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the release
+commit ``7200cf4`` beside the lock, with an empty ``build/`` and home folder
+(run ``final15``), rebuilt the layout byte for byte equal to that of runs
+``r7`` (the same DEF and GDS hashes) and gave::
+
+    == summary of release 1.5
+    signoff-run            passed   1269 s
+    signoff-run-1100mhz    passed   1190 s
+    ...
+    hold-difference        passed      9 s
+    hold-difference-fails  passed      1 s
+    SIGNOFF PASS tuba_tlc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tuba_tlc_1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    23 passed, 0 failed
+
+in 58 min, beside a ``make ci`` of ``7200cf4`` in another clone (23 of 23 in
+14 min 45 s, the two sharing the machine). ``make ci`` (``.ci/run``) in a
+fresh clone of ``8cec8f8``, with an empty home folder and the machine
+otherwise quiet, passed 24 of 24 in 11 min 27 s.
+
 Not run or not checked
 ----------------------
 

@@ -73,3 +73,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020_release_1_5,2026-12-22,1f1f5ff,signoff,36.1,0.0,5.8,0,0,10724,r7 at the 909 ps grade: SIGNOFF PASS with 29 checks; figures recorded; 24.58 mW; 275.03 Msps
 020_release_1_5,2026-12-22,1f1f5ff,signoff,97.7,0.0,5.8,0,0,10724,rel15 and rel15g: signoff --release at both grades on the layout of r7; SIGNOFF PASS with 30 checks each and the record compared
 020_release_1_5,2026-12-22,4972625,signoff,111.5,0.0,13.8,0,0,11175,r14b: release 1.4's layout rebuilt from its release commit; slack power and clocks only; 23.13 mW by group for the before-and-after table of run 020
+020_release_1_5,2026-12-22,7200cf4,signoff,97.7,0.0,5.8,0,0,10724,final15: make signoff SIGNOFF_FLAGS=--release in a fresh clone of the release commit beside the lock with empty build and home; layout byte for byte equal to r7; 23 of 23 own steps; both configurations SIGNOFF PASS with 30 checks; 58 min
+020_release_1_5,2026-12-22,8cec8f8,ci,,,,,,,ci15c: make ci in a fresh clone with an empty home; 24 of 24 in 11 min 27 s (ci15b on 7200cf4: 23 of 23 in 14 min 45 s beside final15)

@@ -43,6 +43,12 @@ Figures come from sign-off runs `r7` on the layout of commit `1f1f5ff`
 | Bench, coverage, mutants, gate level | 12 runs and test mode; 90% lines and branches; 85% drawn and 70% control; every run on both netlists | pass | pass (sign-off `bench`, `coverage`, `mutants`, `gatesim`) | pass |
 | Cells | about 50,000, at most 100,000 | 47,891 synthesized | 47,562 synthesized, 51,562 placed with 780 spare cells | the same |
 
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of the release
+commit `7200cf4` beside the lock, with an empty `build/` and home folder,
+passed 23 of 23 steps in 58 min, both configurations SIGNOFF PASS with 30
+checks, on a layout equal byte for byte to that of runs `r7`. `make ci` in a
+fresh clone of `8cec8f8` passed 24 of 24 in 11 min 27 s.
+
 The project's own steps of `make signoff` (scan shift through all eight
 chains, scan capture, the gates' test enables, four-state reset, floorplan
 and chain checks on the final layout, views, port slack, hold difference)
@@ -90,7 +96,7 @@ notes list them.
 
 Each release is the commit whose message begins "Release" and its number:
 1.0 (`1a91acd`), 1.1 (`b8c48ef`), 1.2 (`1928e64`), 1.3 (`e85971e`), 1.3.1
-(`3320017`), 1.4 (`4972625`) and 1.5 (its release commit). Main builds
+(`3320017`), 1.4 (`4972625`) and 1.5 (`7200cf4`). Main builds
 release 1.5 and no earlier release. Release 1.4 was a metal-only ECO of
 release 1.3.1's layout that moved the gates' test enables to `scan_en` and
 set version 2. Release 1.3.1 kept release 1.3's layout and ran the bench at
