@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tests/verify.mk
 include tests/scan_traffic/traffic.mk
+include tests/mutants_seed2/mutants.mk
 include scripts/checks.mk
 include scripts/placement.mk
 include scripts/hold.mk
