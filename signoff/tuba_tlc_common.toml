@@ -55,6 +55,19 @@ plusargs = [
   "+vectors=scan_traffic/reset_in_traffic +scan=held",
 ]
 
+# Corner case bench
+# It replays model vectors for three corners that the other benches miss: a
+# first receive beat dropped while its antenna is unanchored, a receive count
+# past 4,096 and negative rounding ties of s_Q.
+[[extra_bench]]
+top = "tuba_tlc_corner_tb"
+files = ["tests/mutants_seed2/tuba_tlc_corner_tb.sv"]
+plusargs = [
+  "+vectors=first_beat_dropped",
+  "+vectors=receive_count_high",
+  "+vectors=rounding_ties",
+]
+
 # Scan is stitched in the layout flow
 [[inserted]]
 hold = { scan_en = 0 }

@@ -188,12 +188,11 @@ module tuba_tlc_corner_tb;
     int ends;
     int previous;
 
-    // Open the set, which exists at 1.0 ns only
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    folder = "tests/cases/corners/";
+    folder = (period_ps == 1000) ? "tests/cases/corners/" : $sformatf("tests/cases/clk_core_%0dps/corners/", period_ps);
     path = {folder, vectors_name, ".hex"};
     file = 0;
-    if (period_ps == 1000 && period_ns * 1000.0 - period_ps < 1.0e-6 && period_ps - period_ns * 1000.0 < 1.0e-6)
+    if (period_ns * 1000.0 - period_ps < 1.0e-6 && period_ps - period_ns * 1000.0 < 1.0e-6)
       file = $fopen(path, "r");
     if (file == 0) begin
       conclude($sformatf("no vectors for a clk_core period of %0.4f ns: cannot open %s", period_ns, path));
