@@ -292,10 +292,10 @@ Not run or not checked
 - Release 1.4's 909 ps power was not split by group; its total is its
   release run's.
 - The mutant draw with ``--seed 2`` (run ``seed2``, ``signoff run --only
-  mutants --seed 2`` on commit ``7200cf4``) caught 27 of 30 (90%, two more
-  proved equivalent and one set aside as scan-only) and 18 of 20 in control
-  logic (90%; 17 by the design's own bench). Its survivors have no new test
-  yet:
+  mutants --seed 2`` on the RTL of the release commit ``7200cf4``) caught 27
+  of 30 (90%, two more proved equivalent and one set aside as scan-only) and
+  18 of 20 in control logic (90%; 17 by the design's own bench). Its
+  survivors were:
 
   - 6: ``u_basis.x1_cross[7]`` inverted (``rtl/tlc_basis.v`` line 128);
   - 13: ``u_sequencer.mac_group[1]`` stuck at 1 (``rtl/tlc_sequencer.v``
@@ -309,6 +309,19 @@ Not run or not checked
   - 109 (control): bit 12 of the reset value of
     ``u_sequencer.antenna_slice[2].receive_count`` stuck at 0
     (``rtl/tlc_sequencer.v`` line 254).
+
+  After the release commit, a corner bench (``tests/mutants_seed2/``, an
+  extra bench of both configurations) replays model vectors for a first
+  receive beat dropped while unanchored, a receive count past 4,096 and
+  negative rounding ties of s_Q. It catches 101 (STATE read), 109 (APPLIED2
+  read) and 6 (cleaned beats), each seen failing on an edited copy of the
+  RTL (``make mutants-seed2-fails``); the rerun ``seed2b`` caught 28 of 30
+  and 20 of 20 in control logic. Mutants 13 and 32 survive as listed: by
+  reading the RTL and the loop timing, 13 writes a held estimate early
+  that is overwritten before any accepted beat can read it, and 32 offsets
+  a transmit count whose only use is a difference in which the offset
+  cancels. Neither argument is formally proved. The release runs
+  ``rel15c`` and ``rel15d`` judged the configurations with the corner bench.
 - The test-mode bench's must-fail run (``eco14-test-mode-fails``) went with
   release 1.4's build. ``make test-mode-bench-fails`` (in CI) replaces it:
   the bench fails on a copy of the RTL with version 1 and the gates' test

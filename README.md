@@ -118,9 +118,11 @@ give each one.
   estimates.
 - Mutant 103, `u_sequencer.partial_valid` stuck at 1, survives the bench;
   the formal check `make proof-mutant-103` shows it changes nothing used in
-  functional or test mode (run 019). A draw with `--seed 2` caught 27 of
-  30 and 18 of 20 in control logic; survivors 6, 13, 32, 101 and 109 have
-  no new test yet.
+  functional or test mode (run 019). In the draw with `--seed 2` the corner
+  bench of `tests/mutants_seed2/` catches mutants 6, 101 and 109 (28 of 30,
+  20 of 20 in control logic, run `seed2b`); 13 and 32 survive, unobservable
+  at the ports by the reasoning in `tests/mutants_seed2/README.rst`, which
+  no formal check backs yet.
 - With `scan_en` raised during functional traffic in RTL, 43 of 96 runs of
   `make scan-traffic` differ from the model (listed misses): the taps and
   LMS step terms load behind their gates alone. In the netlist `scan_en`
