@@ -77,3 +77,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020_release_1_5,2026-12-22,8cec8f8,ci,,,,,,,ci15c: make ci in a fresh clone with an empty home; 24 of 24 in 11 min 27 s (ci15b on 7200cf4: 23 of 23 in 14 min 45 s beside final15)
 020_release_1_5,2026-12-22,4ec6461,mutants,,,,,,,seed2b: signoff --only mutants --seed 2 with the corner bench of tests/mutants_seed2 as an extra bench; 28 of 30 and 20 of 20 in control logic; survivors 13 and 32 listed as unobservable (seed2 on 7200cf4: 27 of 30 and 18 of 20)
 020_release_1_5,2026-12-22,4ec6461,signoff,97.7,0.0,5.8,0,0,10724,rel15c and rel15d: signoff --release at both grades with the corner bench added to the configurations; same layout as r7; SIGNOFF PASS with 30 checks each; usual draw 30 of 30 and 19 of 20 in control at both grades
+020_release_1_5,2026-12-22,58d0ea5,ci,,,,,,,ci15d: make ci in a fresh clone with an empty home; 28 of 28 in 10 min 59 s

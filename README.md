@@ -47,7 +47,7 @@ Figures come from sign-off runs `r7` on the layout of commit `1f1f5ff`
 commit `7200cf4` beside the lock, with an empty `build/` and home folder,
 passed 23 of 23 steps in 58 min, both configurations SIGNOFF PASS with 30
 checks, on a layout equal byte for byte to that of runs `r7`. `make ci` in a
-fresh clone of `8cec8f8` passed 24 of 24 in 11 min 27 s.
+fresh clone of `58d0ea5` passed 28 of 28 in 10 min 59 s.
 
 The project's own steps of `make signoff` (scan shift through all eight
 chains, scan capture, the gates' test enables, four-state reset, floorplan
