@@ -204,15 +204,24 @@ module tlc_apb_regs #(
     endgenerate
 
     // Take the status word
+    // Residual power and applied points keep their last values through a
+    // core reset. Readiness and anchors clear with it, since the core has
+    // cleared them and no status set arrives until after the reset.
     always @(posedge clk) begin
         if (reset) begin
             residual_power <= 128'd0;
             applied_point <= 96'd0;
-            anchored <= 4'd0;
-            core_ready <= 1'b0;
         end else if (status_valid) begin
             residual_power <= status_word[127:0];
             applied_point <= status_word[223:128];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset | core_reset) begin
+            anchored <= 4'd0;
+            core_ready <= 1'b0;
+        end else if (status_valid) begin
             anchored <= status_word[227:224];
             core_ready <= status_word[228];
         end
