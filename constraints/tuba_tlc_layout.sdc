@@ -7,12 +7,14 @@ source [file join [file dirname [info script]] tuba_tlc_func.sdc]
 # Each timer counts port delays from the register that lies nearest the mean
 # clock arrival, and the flow and sign-off can pick different ones. The hold
 # side of every port budget is therefore moved by the largest difference
-# seen between them on a port path, so that hold repair leaves it in hand.
+# seen between them on a port path, so that hold repair leaves it in hand:
+# every minimum input and output delay is lowered by it, which tightens the
+# hold check at an input and at an output alike.
 set port_hold_allowance 5
 set_input_delay {*}$core_outside -min [expr {-$port_hold_allowance}] [concat $tx_ports $rx_ports]
-set_output_delay {*}$core_outside -min $port_hold_allowance $clean_ports
+set_output_delay {*}$core_outside -min [expr {-$port_hold_allowance}] $clean_ports
 set_input_delay {*}$bank_outside -min [expr {-$port_hold_allowance}] $apb_inputs
-set_output_delay {*}$bank_outside -min $port_hold_allowance $apb_outputs
+set_output_delay {*}$bank_outside -min [expr {-$port_hold_allowance}] $apb_outputs
 
 # Test controls left free
 # The layout times the shift paths beside the functional ones, so that hold
@@ -25,9 +27,9 @@ unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$port_hold_allowance}] $core_scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}[at_mean_arrival clk_core] -min $port_hold_allowance $core_scan_out
+set_output_delay {*}[at_mean_arrival clk_core] -min [expr {-$port_hold_allowance}] $core_scan_out
 set_input_delay {*}[at_mean_arrival pclk] -min [expr {-$port_hold_allowance}] [get_ports {scan_in[7]}]
-set_output_delay {*}[at_mean_arrival pclk] -min $port_hold_allowance [get_ports {scan_out[7]}]
+set_output_delay {*}[at_mean_arrival pclk] -min [expr {-$port_hold_allowance}] [get_ports {scan_out[7]}]
 
 # Scan enable, hold only
 # It is timed from both clocks as in the shift mode, so that hold repair
