@@ -467,8 +467,8 @@ Resets and modes
 Hold ``rst_core_n`` low for at least 22 ns and ``presetn`` for at least two
 pclk cycles. Either reset can be asserted alone at any time. After
 ``rst_core_n`` rises, the block drops beats until it has loaded its settings
-from the register bank, which takes up to 33 clk_core cycles, so start the
-streams after ``STATE.READY`` reads one.
+from the register bank, which takes up to 33 clk_core cycles (36 at the 1.1
+GHz grade), so start the streams after ``STATE.READY`` reads one.
 
 In functional mode tie ``test_mode`` and ``scan_en`` low. With ``test_mode``
 high the reset synchronizers are bypassed, so each domain leaves reset with
@@ -573,7 +573,8 @@ Bring-up sequence
    enable, and ``THRESHOLD``.
 3. Start the transmit streams, then the receive streams. An antenna anchors at
    its first receive beat after its first transmit beat.
-4. After a transmit stream restarts, write ``REANCHOR`` for its antenna.
+4. After either stream of an antenna restarts or loses samples, write
+   ``REANCHOR`` for its antenna.
 
 The start-up reads made while the history fills do not set
 ``HISTORY_MISS``, so a set flag is a real miss and can serve as an alarm or

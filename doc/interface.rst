@@ -166,6 +166,8 @@ Receive beats
    antenna's receive-drop flag, and still advances the antenna's receive
    count. Every accepted beat gives exactly one cleaned beat, with the same
    TUSER, at cycle 2. Cleaned beats leave in the order of their receive beats.
+   A receive stream must carry every sample of its antenna, because the
+   pairing counts beats.
 
 Transmit beats
    A transmit beat is accepted when the core is ready and it comes at least
@@ -211,7 +213,8 @@ and 0 are ignored. Every access completes with no wait state once the bank is
 out of reset. An access to an unmapped address, or a write to a read-only
 register, completes with ``apb_pslverr`` high and changes nothing; a read of
 an unmapped address returns zero. Writes honour ``apb_pstrb`` byte by byte.
-``apb_pprot`` is ignored.
+``apb_pprot`` is ignored. A read returns the register as it stood before the
+pclk edge that precedes the edge at which the access completes.
 
 .. list-table::
    :header-rows: 1
@@ -270,16 +273,19 @@ an unmapped address returns zero. Writes honour ``apb_pstrb`` byte by byte.
      - RO
      - 0
      - [15:0] receive count N of the beat that applied the latest set,
-       [23:16] its set number
+       counted before that beat, [23:16] its set number
 
 Fields not listed read as zero and ignore writes. Every address that is not
 in the table is unmapped.
 
 Configuration registers
    A write to ``ANT_CFG[a]`` or a write of any one to ``REANCHOR`` makes the
-   bank send a new set, as the specification describes under Crossings.
-   ``SET_SENT`` gives the number of the latest set sent and ``BUSY`` is high
-   while its transfer is open. ``APPLIED`` keeps only the latest apply point
+   bank send a new set, as the specification describes under Crossings. No
+   other write does. ``SET_SENT`` gives the number of the latest set sent and
+   ``BUSY`` is high while its transfer is open. ``SET_SENT`` and ``BUSY``
+   change at the pclk edge at which a set is sent, one edge after the write
+   that sends it (or when the open transfer is acknowledged), so a ``STATE``
+   read issued back to back with that write still shows the previous set. ``APPLIED`` keeps only the latest apply point
    of each antenna, so write the next set only after ``APPLIED`` of every
    antenna in use shows the previous set's number, if you need every apply
    point. A one written to ``REANCHOR[a]`` puts a re-anchor request for
@@ -320,6 +326,11 @@ APB write while a configuration transfer is open
    and the next set, which carries the write, is sent as soon as the open one
    is acknowledged.
 
+Configuration write during a core reset
+   A write that completes after ``rst_core_n`` falls and before the bank
+   sends the set that follows the core reset adds no set of its own. That
+   set carries it.
+
 Reset of either side in any phase of a transfer
    Both ends of both handshakes return to idle, the word in flight is
    discarded, and the bank sends a complete set once both sides are out of
@@ -332,8 +343,10 @@ Reset asserted during an access
    leaves the block.
 
 First cycle after a reset
-   After ``rst_core_n`` rises, beats are dropped as not ready (flag
-   NOT_READY) until the core has copied a set, at the 23rd to 33rd clk_core
-   edge after the pin rises. After ``presetn`` rises, ``apb_pready`` goes high at the
+   Beats at the first two clk_core edges after ``rst_core_n`` rises are
+   ignored. From the third edge they are dropped as not ready (flag
+   NOT_READY), up to the edge at which the core copies a set, the 23rd to
+   33rd clk_core edge after the pin rises (25th to 36th at the 1.1 GHz
+   grade). A beat at that edge or later is accepted. After ``presetn`` rises, ``apb_pready`` goes high at the
    third pclk edge, and an APB access whose setup phase starts in the first
    pclk cycle after the rise waits for it and then completes normally.

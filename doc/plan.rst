@@ -210,7 +210,7 @@ W counts the transmit beats of the antenna that were accepted. N counts the
 receive beats of the antenna that arrived while the core was ready, accepted
 or dropped by the spacing rules. Each antenna also keeps the number of
 transmit beats accepted since the core became ready, saturated at 511 (the
-written count).
+written count). Receive beat N is the beat that arrived when N was N.
 
 A transmit beat and a receive beat in the same cycle are ordered with the
 transmit beat first. So the W seen by a receive beat counts every transmit
@@ -310,9 +310,9 @@ kept. A dropped receive beat of an anchored antenna makes the next accepted
 beat a first beat, but does not move the anchor, so the pairing still follows
 the counts.
 
-An antenna loses its anchor when a set with a re-anchor request for it
-arrives (see Configuration). The core keeps the request until the antenna's
-next accepted beat, even if later sets arrive first. That beat is then treated
+A set with a re-anchor request for an antenna ends its anchor at the
+antenna's next accepted beat (see Configuration). The core keeps the request
+until that beat, even if later sets arrive first. That beat is then treated
 as if the antenna had never been anchored, so it anchors afresh with the
 current W and N when the written count is at least 1.
 
@@ -453,9 +453,9 @@ differs from its acknowledge, and toggles its acknowledge. The sender
 synchronizes the acknowledge in the same way and sends nothing new until it
 matches. The held word never changes while a transfer is open.
 
-The bank sends a configuration set when a configuration register or the
-re-anchor register is written, when the bank leaves reset, and when the core
-leaves reset. A write while a transfer is open is kept in the register, and
+The bank sends a configuration set when ``ANT_CFG`` is written or a one is
+written to ``REANCHOR``, when the bank leaves reset, and when the core leaves
+reset. A write while a transfer is open is kept in the register, and
 the next set, sent as soon as the open one is acknowledged, carries it.
 
 The core sends a status set whenever no status transfer is open. Status holds
