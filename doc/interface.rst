@@ -297,6 +297,12 @@ Status registers
    ``RESIDUAL``, ``APPLIED``, ``READY``, ``ANCHORED`` and the flags follow the
    core through the status handshake, about 35 ns behind it. Read them when
    the traffic has paused for 100 clk_core cycles if you need exact values.
+   From the first pclk edge after ``rst_core_n`` falls, ``READY`` and
+   ``ANCHORED`` read zero until a status set sent after the core reset shows
+   the core ready and anchored again, so ``READY`` never reads one for a core
+   that has not become ready since its last reset. ``RESIDUAL`` and
+   ``APPLIED`` keep their last values until the first status set after the
+   core reset replaces them.
 
 Flags and alarm
    A flag or cause is set by its event and cleared by writing a one to it. A

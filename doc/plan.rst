@@ -538,14 +538,20 @@ Core reset alone
    the bank, which the bank sends because the core end of the handshake left
    reset. The counts start from zero at that point.
 
+   The bank clears its copies of the ready bit and the anchored state at
+   the first pclk edge after the pin falls, and receives no status set until
+   the core sends one after the reset. ``READY`` and ``ANCHORED`` therefore
+   read zero from that edge until a status set shows the core ready and
+   anchored again. The residual powers and apply points in the bank keep
+   their last values until the first status set after the reset replaces
+   them.
+
 Bank reset alone
    APB transfers wait (``apb_pready`` is low) while the bank is in reset.
    The registers, flags and alarm return to their reset values. The core keeps
    running with its last settings. When the bank leaves reset it sends its
    reset values as set number 1, which the antennas apply at their next beats
-   as for any other set. During a core reset alone the bank keeps the last
-   status it received, until the first status set after the reset replaces
-   it.
+   as for any other set.
 
 Register bank and alarm
 -----------------------
