@@ -27,22 +27,38 @@ hold-difference: $(HOLD_DIR)/flow.tsv
 	@python3 scripts/hold_difference.py $(HOLD_DIR)/flow.tsv $(HOLD_RUN) $(HOLD_MARGIN_FLAGS) | tee $(HOLD_DIR)/difference.txt; \
 		exit $${PIPESTATUS[0]}
 
-# The comparison must fail on a sign-off table cut short, and on margins that
-# the layout cannot meet.
-hold-difference-fails: $(HOLD_DIR)/flow.tsv
+# The comparison must fail on a sign-off table cut short, on margins that the
+# layout cannot meet, and on the flow's slacks under layout constraints that
+# raise the minimum output delays by the allowance instead of lowering them.
+HOLD_BAD_SDC := $(HOLD_DIR)/raised_outputs/tuba_tlc_layout.sdc
+
+$(HOLD_DIR)/raised_outputs/flow.tsv: $(HOLD_LAYOUT).spef scripts/hold_slacks.tcl constraints/tuba_tlc_layout.sdc
+	@mkdir -p $(dir $@)
+	@sed -e 's|\[file join \[file dirname \[info script\]\] tuba_tlc_func.sdc\]|$(CURDIR)/constraints/tuba_tlc_func.sdc|' \
+		-e '/^set_output_delay/s/-min \[expr {-$$port_hold_allowance}\]/-min $$port_hold_allowance/' \
+		constraints/tuba_tlc_layout.sdc > $(HOLD_BAD_SDC)
+	@if [ $$(grep -c '^set_output_delay.*-min $$port_hold_allowance ' $(HOLD_BAD_SDC)) -ne 4 ]; then \
+		echo "the copy with raised output delays does not change the four output lines"; exit 1; fi
+	@echo "hold slacks of $(HOLD_LAYOUT).odb with the minimum output delays raised"
+	@RESULTS_DIR=$(dir $@) REPORTS_DIR=$(dir $@) HOLD_DB=$(HOLD_LAYOUT).odb HOLD_SPEF=$(HOLD_LAYOUT).spef HOLD_OUT=$@ HOLD_SDC=$(HOLD_BAD_SDC) \
+		$(PINNED) $(ROUTER) scripts/hold_slacks.tcl > $(dir $@)flow.log 2>&1 || { tail -5 $(dir $@)flow.log; rm -f $@; exit 1; }
+hold-difference-fails: $(HOLD_DIR)/flow.tsv $(HOLD_DIR)/raised_outputs/flow.tsv
 	@mkdir -p $(HOLD_DIR)/cut/timing/func/FF $(HOLD_DIR)/cut/timing/shift/FF
 	@head -n 20000 $(HOLD_RUN)/timing/func/FF/sta.tsv > $(HOLD_DIR)/cut/timing/func/FF/sta.tsv
 	@cp $(HOLD_RUN)/timing/shift/FF/sta.tsv $(HOLD_DIR)/cut/timing/shift/FF/sta.tsv
 	@missed=0; \
-	for case in "cut:$(HOLD_DIR)/cut:has no end row:" "tight:$(HOLD_RUN):exceeds its margin:--margin -100 --port-margin -100"; do \
-		name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; rest=$${rest#*:}; reason=$${rest%%:*}; flags=$${rest#*:}; \
+	for case in "cut:$(HOLD_DIR)/flow.tsv:$(HOLD_DIR)/cut:has no end row:" \
+		"tight:$(HOLD_DIR)/flow.tsv:$(HOLD_RUN):exceeds its margin:--margin -100 --port-margin -100" \
+		"raised:$(HOLD_DIR)/raised_outputs/flow.tsv:$(HOLD_RUN):exceeds its margin .Output ports.:$(HOLD_MARGIN_FLAGS)"; do \
+		name=$${case%%:*}; rest=$${case#*:}; table=$${rest%%:*}; rest=$${rest#*:}; run=$${rest%%:*}; rest=$${rest#*:}; \
+		reason=$${rest%%:*}; flags=$${rest#*:}; \
 		log=$(HOLD_DIR)/fails_$$name.log; \
-		if python3 scripts/hold_difference.py $(HOLD_DIR)/flow.tsv $$run $$flags > $$log 2>&1; then \
+		if python3 scripts/hold_difference.py $$table $$run $$flags > $$log 2>&1; then \
 			echo "the hold difference passed the $$name case"; missed=1; \
 		elif grep "^FAIL .*$$reason" $$log; then :; \
 		else tail -3 $$log; echo "the hold difference failed the $$name case, but without \"$$reason\""; missed=1; fi; \
 	done; \
-	if [ $$missed = 0 ]; then echo "PASS  hold difference fails: both cases failed, as they must"; \
+	if [ $$missed = 0 ]; then echo "PASS  hold difference fails: all three cases failed, as they must"; \
 	else echo "FAIL  hold difference fails"; exit 1; fi
 
 # Delay per area of the kit's hold cells against the buffers

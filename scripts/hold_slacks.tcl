@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/read_corners.tcl
 read_db $::env(HOLD_DB)
-set sdc $layout_sdc
+set sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : $layout_sdc}]
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
@@ -22,5 +22,15 @@ foreach path [find_timing_paths -path_delay min -scenes fast -sort_by_slack -gro
         [get_full_name [get_property $path startpoint]] [get_property $path slack]]
     incr count
 }
+
+# Write every output port at any slack
+# Their sign-off slack lies above the limit, but the comparison needs each one.
+set ports 0
+foreach path [find_timing_paths -path_delay min -scenes fast -to [all_outputs] -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_min $limit] {
+    puts $out [format "%s\t%s\t%.3f" [get_full_name [get_property $path endpoint]] \
+        [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    incr ports
+}
 close $out
-puts "hold slacks: $count endpoints under $limit ps in $::env(HOLD_OUT)"
+puts "hold slacks: $count endpoints under $limit ps and $ports output ports at or above it in $::env(HOLD_OUT)"
