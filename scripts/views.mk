@@ -126,28 +126,28 @@ $(foreach grade,$(GRADES),$(eval $(call liberty_slack_grade,$(grade))))
 
 liberty-slack: $(foreach grade,$(GRADES),liberty-slack-$(grade))
 
-# Release 1.4's views
+# Release 1.5's views
 # They are rebuilt in a clone of the release commit in a folder of its own,
-# and the pins, models, constraints and port slack of this release's 1.0 GHz
+# and the pins, models, constraints and port slack of this layout's 1.0 GHz
 # grade are set beside them. PREVIOUS_VIEWS may name views built elsewhere.
-PREVIOUS_COMMIT := 4972625
-PREVIOUS := build/release14
-PREVIOUS_VIEWS ?= $(PREVIOUS)/build/eco14/views
-PREVIOUS_GRADE ?= tuba_tlc_eco14
+PREVIOUS_COMMIT := 7200cf4
+PREVIOUS := build/release15
+PREVIOUS_VIEWS ?= $(PREVIOUS)/build/views
+PREVIOUS_GRADE ?= tuba_tlc
 VIEWS_COMPARED := $(VIEW_CHECKS)/compare
 
-$(PREVIOUS)/build/eco14/views/$(TOP).lef:
-	@echo "release 1.4 views from $(PREVIOUS_COMMIT)"
+$(PREVIOUS)/build/views/$(TOP).lef:
+	@echo "release 1.5 views from $(PREVIOUS_COMMIT)"
 	@mkdir -p $(LOGS) && rm -rf $(PREVIOUS)
 	@git clone -q --no-checkout . $(PREVIOUS) && git -C $(PREVIOUS) checkout -q $(PREVIOUS_COMMIT)
-	@env -u CLK_CORE_PERIOD_PS -u MAKEFLAGS $(MAKE) -C $(PREVIOUS) --no-print-directory eco14-views > $(LOGS)/release14_views.log 2>&1 || \
-		{ tail -20 $(LOGS)/release14_views.log; exit 1; }
+	@env -u CLK_CORE_PERIOD_PS -u MAKEFLAGS $(MAKE) -C $(PREVIOUS) --no-print-directory views > $(LOGS)/release15_views.log 2>&1 || \
+		{ tail -20 $(LOGS)/release15_views.log; exit 1; }
 
 .PHONY: views-compare views-compare-fails
 
 views-compare: views $(PREVIOUS_VIEWS)/$(TOP).lef
 	@mkdir -p $(VIEWS_COMPARED)
-	@python3 scripts/views_compare.py --old-grade $(PREVIOUS_GRADE) $(PREVIOUS_VIEWS) $(VIEWS) | tee $(VIEWS_COMPARED)/release14.txt; exit $${PIPESTATUS[0]}
+	@python3 scripts/views_compare.py --old-grade $(PREVIOUS_GRADE) $(PREVIOUS_VIEWS) $(VIEWS) | tee $(VIEWS_COMPARED)/release15.txt; exit $${PIPESTATUS[0]}
 
 # Compare against a LEF without one pin and a model with an arc of no type
 views-compare-fails: views $(PREVIOUS_VIEWS)/$(TOP).lef
