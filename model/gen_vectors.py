@@ -670,6 +670,7 @@ class Simulation:
         self.deliver()
         self.update_status(moment)
         self.core.assert_reset()
+        self.bank.clear_core_status()
         self.guard = False
         self.settled_before_reset = moment - self.last_activity >= QUIET_NS
         self.last_activity = moment
@@ -731,7 +732,8 @@ class Simulation:
         start = pclk_edge_time(operation.start)
         address = operation.address & 0xFFC
         # A quiet status read also sees BUSY low, because every take is core activity.
-        # Inside a core reset no status set arrives, so the bank still shows the settled status.
+        # Inside a core reset no status set arrives, so the bank shows READY and ANCHORED clear and
+        # the other status fields as they had settled before the reset.
         if not operation.write and address in STATUS_REGISTERS:
             if self.core.in_reset:
                 if not self.settled_before_reset or start - self.bank_release < QUIET_NS:
@@ -740,6 +742,14 @@ class Simulation:
             elif start - self.last_activity < QUIET_NS or start - self.bank_release < QUIET_NS:
                 raise VectorError(f'status read at cycle {operation.cycle} is less than {QUIET_NS} '
                                   'ns after core activity')
+        # READY and ANCHORED clear at the first pclk edge after rst_core_n falls, so a STATE read
+        # that may take its data within a pclk period of the fall could see either value.
+        if not operation.write and address == model.STATE:
+            for edge in range(operation.start + 1, operation.complete):
+                for reset in self.run.resets:
+                    if reset.core and abs(pclk_edge_time(edge) - reset.assert_time) <= PCLK_PERIOD:
+                        raise VectorError(f'STATE read at cycle {operation.cycle} takes its data within a '
+                                          f'pclk period of the core reset at {reset.cycle}')
         if address == model.ALARM and not operation.write:
             if start - self.last_alarm_write < ALARM_SETTLE_NS:
                 raise VectorError(f'ALARM read at cycle {operation.cycle} follows a write too closely')
@@ -926,7 +936,8 @@ def core_reset(run):
     cycle = status_reads(run, stop + cycles(QUIET_NS))
     cycle = run.read(cycle, model.THRESHOLD)
 
-    # third reset, long and after a quiet spell: the bank shows the status from before it throughout
+    # third reset, long and after a quiet spell: STATE shows READY and ANCHORED clear throughout, and the
+    # other status registers keep their values from before it
     third = cycle + 50
     length = cycles(600)
     run.core_reset(third, length)

@@ -400,6 +400,11 @@ class Bank:
     def take_events(self, events):
         self.flags |= events
 
+    # The core reset clears readiness and anchors in the bank. Residual powers and apply points
+    # keep their last values until the core's first status set after the reset.
+    def clear_core_status(self):
+        self.status = self.status._replace(anchored=(False,) * ANTENNAS, ready=False)
+
     def take_status(self, status):
         self.status = status
         self.evaluate_alarm()
