@@ -4,6 +4,7 @@ include tools/tools.mk
 include tests/verify.mk
 include tests/scan_traffic/traffic.mk
 include tests/mutants_seed2/mutants.mk
+include tests/core_reset/core_reset.mk
 include scripts/checks.mk
 include scripts/placement.mk
 include scripts/hold.mk

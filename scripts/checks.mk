@@ -16,7 +16,8 @@ CI_STEPS := grade-design grade-design-fails signoff-ci signoff-ci-1100mhz bench-
 	flow-check flow-check-fails \
 	equivalence equivalence-fails early-ci early-ci-1100mhz \
 	check-floorplan check-floorplan-fails check-floorplan-chains-fails slvt-share slvt-share-fails port-slack port-slack-fails \
-	scan-traffic scan-traffic-fails scan-traffic-vectors mutants-seed2 mutants-seed2-fails mutants-seed2-survivors mutants-seed2-vectors
+	scan-traffic scan-traffic-fails scan-traffic-vectors mutants-seed2 mutants-seed2-fails mutants-seed2-survivors mutants-seed2-vectors \
+	core-reset-status core-reset-status-fails
 
 ci:
 	@passed=0; failed=0; failures=""; index=0; started=$$(date +%s); \
