@@ -68,6 +68,16 @@ plusargs = [
   "+vectors=rounding_ties",
 ]
 
+# Core reset status bench
+# It runs 20 core resets of 22 to 200 ns with the streams stopped and reads
+# STATE back to back from the fall, so READY and ANCHORED must read zero in
+# and after the reset until the core's status sets replace them. The streams
+# restart at the first READY read, and no beat may be dropped.
+[[extra_bench]]
+top = "tuba_tlc_core_reset_tb"
+files = ["tests/core_reset/tuba_tlc_core_reset_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Scan is stitched in the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
