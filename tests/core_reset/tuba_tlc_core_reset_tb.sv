@@ -271,12 +271,14 @@ module tuba_tlc_core_reset_tb;
     if (slot % 4 == 2) begin
       tx_tvalid = 1'b1;
       tx_tuser = 2'(((slot + 2) % FRAME) / 4);
-      tx_tdata = {sample_value(12000), sample_value(12000), sample_value(12000), sample_value(12000)};
+      for (int part = 0; part < 4; part++)
+        tx_tdata[16 * part +: 16] = sample_value(12000);
     end
     if (slot % 4 == 0) begin
       rx_tvalid = 1'b1;
       rx_tuser = 2'(slot / 4);
-      rx_tdata = {sample_value(2000), sample_value(2000)};
+      for (int part = 0; part < 2; part++)
+        rx_tdata[16 * part +: 16] = sample_value(2000);
       entry.due = cycle + 2;
       entry.receive_cycle = cycle;
       entry.antenna = rx_tuser;
@@ -286,8 +288,9 @@ module tuba_tlc_core_reset_tb;
     stream_cycle++;
   endtask
 
+  // Skip the clock's first assignment, which some simulators take as a falling edge
   always @(negedge clk_core) begin
-    if (started && !finished) begin
+    if (started && !finished && $realtime > 0.0) begin
       check_outputs();
       drive_reset();
       drive_streams();
