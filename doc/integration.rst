@@ -574,7 +574,9 @@ Bring-up sequence
 3. Start the transmit streams, then the receive streams. An antenna anchors at
    its first receive beat after its first transmit beat.
 4. After either stream of an antenna restarts or loses samples, write
-   ``REANCHOR`` for its antenna.
+   ``REANCHOR`` for its antenna. Where you stop a receive stream yourself,
+   write it while the stream is stopped, so that the first beat after the
+   restart anchors afresh.
 
 The start-up reads made while the history fills do not set
 ``HISTORY_MISS``, so a set flag is a real miss and can serve as an alarm or

@@ -279,36 +279,39 @@ Fields not listed read as zero and ignore writes. Every address that is not
 in the table is unmapped.
 
 Configuration registers
-   A write to ``ANT_CFG[a]`` or a write of any one to ``REANCHOR`` makes the
-   bank send a new set, as the specification describes under Crossings. No
-   other write does. ``SET_SENT`` gives the number of the latest set sent and
-   ``BUSY`` is high while its transfer is open. ``SET_SENT`` and ``BUSY``
-   change at the pclk edge at which a set is sent, one edge after the write
-   that sends it (or when the open transfer is acknowledged), so a ``STATE``
-   read issued back to back with that write still shows the previous set. ``APPLIED`` keeps only the latest apply point
-   of each antenna, so write the next set only after ``APPLIED`` of every
-   antenna in use shows the previous set's number, if you need every apply
-   point. A one written to ``REANCHOR[a]`` puts a re-anchor request for
-   antenna a into the next set only, and the antenna's next accepted receive
-   beat anchors afresh. ``ANCHORED[a]`` keeps showing the old anchor while
-   the request waits, and follows that beat. ``ALARM_EN`` and ``THRESHOLD`` stay in the bank.
+   A write to ``ANT_CFG[a]``, or a write of a one to any of bits 3:0 of
+   ``REANCHOR`` with ``apb_pstrb[0]`` high, makes the bank send a new set, as
+   the specification describes under Crossings. No other write does.
+   ``SET_SENT`` gives the number of the latest set sent and ``BUSY`` is high
+   while its transfer is open. ``SET_SENT`` and ``BUSY`` change at the pclk
+   edge at which a set is sent, one edge after the write that sends it (or
+   when the open transfer is acknowledged), so a ``STATE`` read issued back to
+   back with that write still shows the previous set. ``APPLIED`` keeps only
+   the latest apply point of each antenna, so write the next set only after
+   ``APPLIED`` of every antenna in use shows the previous set's number, if you
+   need every apply point. A one written to ``REANCHOR[a]`` puts a re-anchor
+   request for antenna a into the next set only, and the antenna's next
+   accepted receive beat anchors afresh. ``ANCHORED[a]`` keeps showing the old
+   anchor while the request waits, and follows that beat. ``ALARM_EN`` and
+   ``THRESHOLD`` stay in the bank.
 
 Status registers
    ``RESIDUAL``, ``APPLIED``, ``READY``, ``ANCHORED`` and the flags follow the
    core through the status handshake, about 35 ns behind it. Read them when
    the traffic has paused for 100 clk_core cycles if you need exact values.
-   From the first pclk edge after ``rst_core_n`` falls, ``READY`` and
-   ``ANCHORED`` read zero until a status set sent after the core reset shows
-   the core ready and anchored again, so ``READY`` never reads one for a core
-   that has not become ready since its last reset. ``RESIDUAL`` and
-   ``APPLIED`` keep their last values until the first status set after the
-   core reset replaces them.
+   A core reset clears ``READY`` and ``ANCHORED`` at the first or second pclk
+   edge after ``rst_core_n`` falls, so a ``STATE`` read that completes at the
+   fourth pclk edge after the fall or later returns them as zero. ``READY``
+   then reads one again only after the core has become ready, and each
+   ``ANCHORED[a]`` only after antenna a has anchored again, each from the
+   status set that shows it. ``RESIDUAL`` and ``APPLIED`` keep their last
+   values until the first status set after the core reset replaces them.
 
 Flags and alarm
    A flag or cause is set by its event and cleared by writing a one to it. A
-   set and a clear in the same pclk cycle leave it set. While ``THRESHOLD`` is
-   below the residual power of an enabled antenna, the cause is set again by
-   the next status set.
+   set and a clear in the same pclk cycle leave it set. A cleared cause of an
+   enabled antenna is set again by the next status set whose residual power
+   for that antenna is above ``THRESHOLD``.
 
 History misses
    ``HISTORY_MISS[a]`` is set when the generator reads, for antenna a, a
@@ -335,7 +338,9 @@ APB write while a configuration transfer is open
 Configuration write during a core reset
    A write that completes after ``rst_core_n`` falls and before the bank
    sends the set that follows the core reset adds no set of its own. That
-   set carries it.
+   set carries it. A write that completes at the edge at which that set is
+   sent gets the next set. When ``presetn`` rises during a core reset, the
+   bank sends set number 1 once both resets have ended.
 
 Reset of either side in any phase of a transfer
    Both ends of both handshakes return to idle, the word in flight is
@@ -344,15 +349,17 @@ Reset of either side in any phase of a transfer
 
 Reset asserted during an access
    Flip-flops reset at the first edge of their clock after the pin falls. An
-   APB access that completes at that pclk edge is acknowledged and its write
-   is lost, and a cleaned beat that is valid at that clk_core edge still
-   leaves the block.
+   APB access that completes at the first pclk edge after ``presetn`` falls
+   is acknowledged and its write is lost, and a cleaned beat that is valid at
+   the first clk_core edge after ``rst_core_n`` falls still leaves the block.
 
 First cycle after a reset
    Beats at the first two clk_core edges after ``rst_core_n`` rises are
    ignored. From the third edge they are dropped as not ready (flag
    NOT_READY), up to the edge at which the core copies a set, the 23rd to
    33rd clk_core edge after the pin rises (25th to 36th at the 1.1 GHz
-   grade). A beat at that edge or later is accepted. After ``presetn`` rises, ``apb_pready`` goes high at the
+   grade) with ``presetn`` high. A beat at that edge or later is accepted.
+
+   After ``presetn`` rises, ``apb_pready`` goes high at the
    third pclk edge, and an APB access whose setup phase starts in the first
    pclk cycle after the rise waits for it and then completes normally.

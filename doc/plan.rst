@@ -538,13 +538,13 @@ Core reset alone
    the bank, which the bank sends because the core end of the handshake left
    reset. The counts start from zero at that point.
 
-   The bank clears its copies of the ready bit and the anchored state at
-   the first pclk edge after the pin falls, and receives no status set until
-   the core sends one after the reset. ``READY`` and ``ANCHORED`` therefore
-   read zero from that edge until a status set shows the core ready and
-   anchored again. The residual powers and apply points in the bank keep
-   their last values until the first status set after the reset replaces
-   them.
+   The bank clears its copies of the ready bit and the anchored state with
+   the core reset synchronized to pclk, which asserts as the pin falls, and
+   receives no status set until the core sends one after the reset. The
+   ready bit stays clear until a status set shows the core ready, and each
+   anchored bit until a status set shows that antenna anchored. The
+   residual powers and apply points in the bank keep their last values until
+   the first status set after the reset replaces them.
 
 Bank reset alone
    APB transfers wait (``apb_pready`` is low) while the bank is in reset.
