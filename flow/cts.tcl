@@ -78,17 +78,6 @@ foreach inst [$block getInsts] {
 # Build the trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# Delay the clk_core tree at its root
-# The top balances its clocks against release 1.2's mean arrival at the
-# registers, and this tree reaches them earlier, so one buffer after the
-# root buffer delays every sink alike.
-set root_buffer [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
-set root_net [[$root_buffer findITerm Y] getNet]
-lassign [$root_buffer getLocation] x y
-insert_buffer -net [$root_net getName] -buffer_cell [get_lib_cells */$clock_root_delay] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clock_root_delay -net_name clock_root_delay
-
 # Find the leaf buffers behind a clock net, through buffers alone
 proc leaf_buffers {net} {
     set leaves {}
@@ -202,6 +191,41 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay the clk_core tree at its root where it arrives early
+# The top balances its clocks against release 1.2's mean arrival at the
+# registers. One buffer after the root buffer delays every sink alike, by
+# about 20 ps at SS, and the tree builder's depth varies by one level with
+# the netlist, so the buffer stays only where it brings the mean arrival at
+# the slow corner nearer the target.
+set root_buffer [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+set root_net [[$root_buffer findITerm Y] getNet]
+lassign [$root_buffer getLocation] x y
+set early_arrival [mean_clock_arrival clk_core slow]
+insert_buffer -net [$root_net getName] -buffer_cell [get_lib_cells */$clock_root_delay] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_root_delay -net_name clock_root_delay
+estimate_parasitics -placement
+set late_arrival [mean_clock_arrival clk_core slow]
+if {abs($late_arrival - $clock_arrival_target) < abs($early_arrival - $clock_arrival_target)} {
+    puts [format "clk_core root stage kept: mean arrival %.1f ps at the slow corner, %.1f ps without it, target %.1f ps" \
+        $late_arrival $early_arrival $clock_arrival_target]
+} else {
+    set delay_cell [get_cells clock_root_delay*]
+    set head_net [get_nets -of_objects [get_pins [get_full_name $delay_cell]/A]]
+    set delayed_net [get_nets -of_objects [get_pins [get_full_name $delay_cell]/Y]]
+    disconnect_pin $head_net [get_pins [get_full_name $delay_cell]/A]
+    disconnect_pin $delayed_net [get_pins [get_full_name $delay_cell]/Y]
+    foreach pin [get_pins -of_objects $delayed_net] {
+        disconnect_pin $delayed_net $pin
+        connect_pin $head_net $pin
+    }
+    delete_instance $delay_cell
+    delete_net $delayed_net
+    estimate_parasitics -placement
+    puts [format "clk_core root stage left out: mean arrival %.1f ps at the slow corner, %.1f ps with it, target %.1f ps" \
+        [mean_clock_arrival clk_core slow] $late_arrival $clock_arrival_target]
+}
 
 # Size each SRAM gate and its buffer to the channel
 # A tree stage is worth about 40 ps at SS, too coarse to put the macro within

@@ -129,6 +129,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 25
 set clock_root_delay BUFx12f_ASAP7_75t_L
+# Mean clk_core arrival at the slow corner (ps), as the tree stage estimates
+# it, that lands at release 1.2's 233.5 ps at sign-off's SS on the routed
+# layout; the estimate reads about 12 ps later than sign-off.
+set clock_arrival_target 245.5
 # A clock gate further than this (um) from the centre of its registers is
 # moved there before the tree is built.
 set clock_gate_offset 5
