@@ -323,7 +323,7 @@ echo "$$passed passed, $$failed failed"; \
 endef
 
 signoff: views
-	@$(call run_steps,$(SIGNOFF_STEPS),$(ROUTED_LAYOUT),release 1.5,$(SIGNOFF_LOGS))
+	@$(call run_steps,$(SIGNOFF_STEPS),$(ROUTED_LAYOUT),the routed layout,$(SIGNOFF_LOGS))
 
 # Picture of the placed layout
 picture: $(BUILD)/layout.png

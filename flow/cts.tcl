@@ -14,6 +14,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
+# Keep the port nets as buffered
+# Setup repair can take a port buffer out and hang logic on the port net,
+# which sign-off's port check refuses, so no later repair changes the net
+# between a port and its buffer. The buffer itself may still be resized.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets -of_objects $port]
+}
+
 # Move each clock gate to the centre of its sinks
 # The placer leaves a gate near its enable logic, up to 88 um from the centre
 # of the registers that it clocks, and the tree builder moves it only part
