@@ -84,7 +84,11 @@ foreach inst [$block getInsts] {
 }
 
 # Build the trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# The tree builder aims its leaves at the libraries' own slew, 32.6 ps at
+# the registers, unless told otherwise. It is given the 40 ps that the leaf
+# sizing below allows, so that leaves drive more registers and the tree
+# needs fewer stages.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_leaf_slew
 
 # Find the leaf buffers behind a clock net, through buffers alone
 proc leaf_buffers {net} {
