@@ -261,28 +261,32 @@ proc channel_offsets {macro_pin group} {
     }
     return $offsets
 }
-foreach {gate macro_pin net} $sram_gates {
-    set macro [$macro_pin getInst]
-    set pin [get_pins [$macro getName]/$sram_clock_pin]
-    set driver [get_cells [$macro getName].clock_buffer]
-    set best ""
-    foreach gate_cell $sram_gate_cells {
-        replace_cell [get_cells [$gate getName]] [get_lib_cells */$gate_cell]
-        foreach driver_cell $sram_clock_drivers {
-            replace_cell $driver [get_lib_cells */$driver_cell]
-            lassign [channel_offsets $pin [dict get $sram_channels $gate]] slow fast
-            set worst [expr {max(abs($slow), abs($fast))}]
-            if {$best eq "" || $worst < $best_worst} {
-                set best [list $gate_cell $driver_cell $slow $fast]
-                set best_worst $worst
+proc size_sram_gates {} {
+    global sram_gates sram_channels sram_gate_cells sram_clock_drivers sram_clock_pin
+    foreach {gate macro_pin net} $sram_gates {
+        set macro [$macro_pin getInst]
+        set pin [get_pins [$macro getName]/$sram_clock_pin]
+        set driver [get_cells [$macro getName].clock_buffer]
+        set best ""
+        foreach gate_cell $sram_gate_cells {
+            replace_cell [get_cells [$gate getName]] [get_lib_cells */$gate_cell]
+            foreach driver_cell $sram_clock_drivers {
+                replace_cell $driver [get_lib_cells */$driver_cell]
+                lassign [channel_offsets $pin [dict get $sram_channels $gate]] slow fast
+                set worst [expr {max(abs($slow), abs($fast))}]
+                if {$best eq "" || $worst < $best_worst} {
+                    set best [list $gate_cell $driver_cell $slow $fast]
+                    set best_worst $worst
+                }
             }
         }
+        lassign $best gate_cell driver_cell slow fast
+        replace_cell [get_cells [$gate getName]] [get_lib_cells */$gate_cell]
+        replace_cell $driver [get_lib_cells */$driver_cell]
+        puts [format "[$macro getName] takes $gate_cell and $driver_cell, %+.1f ps from its channel at SS and %+.1f ps at FF" $slow $fast]
     }
-    lassign $best gate_cell driver_cell slow fast
-    replace_cell [get_cells [$gate getName]] [get_lib_cells */$gate_cell]
-    replace_cell $driver [get_lib_cells */$driver_cell]
-    puts [format "[$macro getName] takes $gate_cell and $driver_cell, %+.1f ps from its channel at SS and %+.1f ps at FF" $slow $fast]
 }
+size_sram_gates
 detailed_placement
 estimate_parasitics -placement
 
@@ -352,6 +356,13 @@ foreach clock [all_clocks] {
     }
     puts "[get_name $clock]: [dict size $leaves] leaves, $resized resized"
 }
+
+# Size the SRAM gates again
+# The leaf step moves the channel flip-flops, so a macro sized against them
+# before it can end up more than 10 ps away.
+detailed_placement
+estimate_parasitics -placement
+size_sram_gates
 
 # Reorder the chains by leaf
 source flow/scan_reorder.tcl
