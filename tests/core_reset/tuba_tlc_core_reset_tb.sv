@@ -4,10 +4,14 @@
 module tuba_tlc_core_reset_tb;
 
   // Registers and fields
+  localparam logic [11:0] THRESHOLD = 12'h008;
   localparam logic [11:0] ANT_CFG = 12'h010;
   localparam logic [11:0] FLAGS = 12'h020;
+  localparam logic [11:0] ALARM = 12'h024;
   localparam logic [11:0] STATE = 12'h028;
   localparam int READY_BIT = 9;
+  localparam int ANCHORED_0_BIT = 10;
+  localparam int ALARM_EN_BIT = 18;
   localparam int NOT_READY_BIT = 12;
   localparam logic [3:0] ALL_ANCHORED = 4'hF;
 
@@ -34,6 +38,7 @@ module tuba_tlc_core_reset_tb;
   localparam int READY_READ_LIMIT = 200;
   localparam int ANCHOR_POLL_LIMIT = 50;
   localparam int APB_WAIT_LIMIT = 100;
+  localparam int ALARM_EDGE_LIMIT = 40;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam real WATCHDOG_NS = 200000.0;
   localparam real PCLK_HALF = 5.0;
@@ -106,6 +111,9 @@ module tuba_tlc_core_reset_tb;
   // Run settings
   real period_ns = 1.0;
   int seed = 1;
+  string run_case = "reset";
+  bit alarm_case = 0;
+  string run_name;
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
   // Run state
@@ -139,6 +147,11 @@ module tuba_tlc_core_reset_tb;
   int cleaned_beats = 0;
   int missed_beats = 0;
 
+  // Alarm stamps
+  int stamps = 0;
+  int stamp_edges_least = 0;
+  int stamp_edges_most = 0;
+
   task automatic fail(string text);
     error_count++;
     if (error_count <= ERROR_PRINT_LIMIT)
@@ -153,14 +166,17 @@ module tuba_tlc_core_reset_tb;
     if (reason != "")
       fail(reason);
     finished = 1'b1;
-    $display("[%0.3f ns] run seed=%0d done: %0d core resets, %0d receive beats, %0d cleaned, %0d missed, %0d errors",
-             $realtime, seed, round, receive_beats, cleaned_beats, missed_beats, error_count);
+    if (alarm_case)
+      $display("[%0.3f ns] %0d alarm stamps, alarm up at pclk edge %0d to %0d after the streams restart",
+               $realtime, stamps, stamp_edges_least, stamp_edges_most);
+    $display("[%0.3f ns] run %s done: %0d core resets, %0d receive beats, %0d cleaned, %0d missed, %0d errors",
+             $realtime, run_name, round, receive_beats, cleaned_beats, missed_beats, error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
       // Print the verdict first, because a simulator may stop at $error.
       $display("BENCH FAIL");
-      $error("run seed=%0d failed with %0d errors", seed, error_count);
+      $error("run %s failed with %0d errors", run_name, error_count);
     end
     $finish;
   endtask
@@ -279,6 +295,9 @@ module tuba_tlc_core_reset_tb;
       rx_tuser = 2'(slot / 4);
       for (int part = 0; part < 2; part++)
         rx_tdata[16 * part +: 16] = sample_value(2000);
+      // Keep the in-phase sample at 64 or more, so every anchor beat gives residual power above zero.
+      if (alarm_case)
+        rx_tdata[15:0] = 16'(64 + next_random() % 1937);
       entry.due = cycle + 2;
       entry.receive_cycle = cycle;
       entry.antenna = rx_tuser;
@@ -364,8 +383,10 @@ module tuba_tlc_core_reset_tb;
     int polls;
 
     start = cycle;
-    stream_cycle = RESTART_SLOT;
-    streaming = 1'b1;
+    if (!streaming) begin
+      stream_cycle = RESTART_SLOT;
+      streaming = 1'b1;
+    end
     polls = 0;
     do begin
       repeat (POLL_EDGES) @(posedge pclk);
@@ -377,6 +398,46 @@ module tuba_tlc_core_reset_tb;
     if (state[13:10] !== ALL_ANCHORED)
       fail($sformatf("STATE reads %08h after %0d cycles of traffic: ANCHORED is not f", state, cycle - start));
     streaming = 1'b0;
+  endtask
+
+  // Start the streams and read STATE right after the alarm rises
+  // The alarm rises at the edge at which the bank takes the first status set with residual power of
+  // antenna 0, which its anchor beat gives. The read takes its data at the next edge, so it must show
+  // READY and ANCHORED[0] from that set.
+  task automatic stamp_status_set();
+    logic [31:0] state;
+    int edges;
+
+    apb_write(ALARM, 32'h0000_000F);
+    if (alarm !== 1'b0)
+      fail($sformatf("alarm is %b after the causes were cleared, with no receive beat since the reset", alarm));
+
+    stream_cycle = RESTART_SLOT;
+    streaming = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge pclk);
+      #(APB_DRIVE_DELAY / 2.0);
+      edges++;
+    end while (alarm !== 1'b1 && edges < ALARM_EDGE_LIMIT);
+    if (alarm !== 1'b1) begin
+      fail($sformatf("alarm stayed low for %0d pclk edges after the streams restarted", edges));
+      return;
+    end
+
+    // The setup phase starts in the cycle after the alarm edge
+    apb_transfer(1'b0, STATE, 32'h0, state);
+    apb_idle();
+    if (state[READY_BIT] !== 1'b1 || state[ANCHORED_0_BIT] !== 1'b1)
+      fail($sformatf("STATE read at the pclk edge after the alarm rose reads %08h: READY %b ANCHORED[0] %b, both must be 1",
+                     state, state[READY_BIT], state[ANCHORED_0_BIT]));
+    stamps++;
+    if (stamps == 1 || edges < stamp_edges_least)
+      stamp_edges_least = edges;
+    if (edges > stamp_edges_most)
+      stamp_edges_most = edges;
+    $display("[%0.3f ns] alarm up at pclk edge %0d after the streams restarted, STATE %08h at the next edge",
+             $realtime, edges, state);
   endtask
 
   // Let the status settle, then check that no beat was dropped
@@ -468,6 +529,8 @@ module tuba_tlc_core_reset_tb;
     $display("[%0.3f ns] core reset %0d of %0d: rst_core_n low for %0d cycles (%0.3f ns), %0d STATE reads inside it, READY 1 at read %0d after the rise (clk_core edge %0d after it)",
              $realtime, round, RESET_COUNT, rise_cycle - fall_cycle, rise_time - fall_time, reads_inside, reads_after,
              edge_number);
+    if (alarm_case)
+      stamp_status_set();
     run_traffic();
     check_flags();
   endtask
@@ -499,10 +562,15 @@ module tuba_tlc_core_reset_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", run_case));
+    alarm_case = (run_case == "alarm");
+    run_name = alarm_case ? $sformatf("seed=%0d case=alarm", seed) : $sformatf("seed=%0d", seed);
     random_state ^= 64'(seed) * 64'hD6E8_FEB8_6659_FD93;
     void'(next_random());
     reset_left = $rtoi($ceil(POWER_UP_NS / period_ns));
-    $display("[0.000 ns] run seed=%0d: %0d core resets at a clk_core period of %0.3f ns", seed, RESET_COUNT, period_ns);
+    $display("[0.000 ns] run %s: %0d core resets at a clk_core period of %0.3f ns", run_name, RESET_COUNT, period_ns);
+    if (run_case != "reset" && !alarm_case)
+      conclude($sformatf("unknown case %s", run_case));
     started = 1'b1;
 
     // Release the bank reset
@@ -520,8 +588,13 @@ module tuba_tlc_core_reset_tb;
     if (state[READY_BIT] !== 1'b1)
       conclude("READY did not read 1 after the power-up resets");
     for (int antenna = 0; antenna < 4; antenna++)
-      apb_write(ANT_CFG + 12'(4 * antenna), 32'(DELAYS[antenna] | MU << 8 | MU_C << 12));
+      apb_write(ANT_CFG + 12'(4 * antenna),
+                32'(DELAYS[antenna] | MU << 8 | MU_C << 12) | 32'(alarm_case && antenna == 0) << ALARM_EN_BIT);
+    if (alarm_case)
+      apb_write(THRESHOLD, 32'h0);
     $display("[%0.3f ns] bank ready after %0d STATE reads, antennas configured", $realtime, reads);
+    if (alarm_case)
+      stamp_status_set();
     run_traffic();
     check_flags();
 
