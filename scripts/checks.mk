@@ -17,7 +17,7 @@ CI_STEPS := grade-design grade-design-fails signoff-ci signoff-ci-1100mhz bench-
 	equivalence equivalence-fails early-ci early-ci-1100mhz \
 	check-floorplan check-floorplan-fails check-floorplan-chains-fails slvt-share slvt-share-fails port-slack port-slack-fails \
 	scan-traffic scan-traffic-fails scan-traffic-vectors mutants-seed2 mutants-seed2-fails mutants-seed2-survivors mutants-seed2-vectors \
-	core-reset-status core-reset-status-fails
+	core-reset-status core-reset-status-fails core-reset-alarm core-reset-alarm-fails
 
 ci:
 	@passed=0; failed=0; failures=""; index=0; started=$$(date +%s); \

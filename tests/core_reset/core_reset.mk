@@ -68,3 +68,66 @@ core-reset-status-fails: $(TIE_MODELS)
 	done; \
 	if [ $$status -ne 0 ]; then echo "core-reset-status-fails: FAIL"; exit 1; fi; \
 	echo "core-reset-status-fails: PASS, the bench fails on $(CORE_RESET_OLD_COMMIT)'s register bank at a STATE read and passes on the RTL"
+
+# Alarm case
+# A STATE read right after the alarm rises must show the status set that
+# raised it. The copy inverts the condition under which the bank takes READY
+# and ANCHORED from a status set, as mutant 100 of the sign-off draw does, so
+# its STATE follows every set one pclk edge late.
+CORE_RESET_ALARM_RUN := +seed=1 +case=alarm
+CORE_RESET_ALARM_ERROR := ^ERROR .*STATE read at the pclk edge after the alarm rose
+CORE_RESET_ALARM_EDIT := /else if (status_valid) begin/{N;s/else if (status_valid) begin\(\n *anchored <= \)/else if (~status_valid) begin\1/}
+
+.PHONY: core-reset-alarm core-reset-alarm-fails
+
+# Run the alarm case on a file list: folder, file list, clk_core period
+core_reset_alarm_run = log=$(1)/alarm_$(3).log; \
+	timeout $(VERIFY_TIME_LIMIT) $(call SIMULATE,$(2),$(CORE_RESET_TOP),$(CORE_RESET_ALARM_RUN) +period_ns=$(3)) > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then verdict=pass; else verdict=fail; fi; \
+	summary=$$(grep -m 1 ' done: ' $$log | sed 's/.* done: //'); \
+	stamps=$$(grep -m 1 ' alarm stamps, ' $$log | sed 's/^\[[^]]*\] //')
+
+# Run the alarm case on the RTL at both periods
+core-reset-alarm: $(TIE_MODELS)
+	@folder=$(CORE_RESET_DIR)/alarm; rm -rf $$folder; mkdir -p $$folder; status=0; \
+	printf '%s\n' $(RTL) $(CORE_RESET_SUPPORT) > $$folder/files.f; \
+	for period in $(CORE_RESET_PERIODS); do \
+		echo "$$period ns: core reset bench, alarm case, on the RTL"; \
+		$(call core_reset_alarm_run,$$folder,$$folder/files.f,$$period); \
+		if [ $$verdict = pass ] && [ -n "$$stamps" ]; then echo "$$period ns: pass, $$stamps, $$summary"; \
+		else status=1; echo "$$period ns: FAIL, $$summary"; grep -m 3 '^ERROR\|%Error' $$log; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "core-reset-alarm: FAIL"; exit 1; fi; \
+	echo "core-reset-alarm: PASS at $(words $(CORE_RESET_PERIODS)) clk_core periods on the RTL"
+
+# Run the alarm case on the RTL and on the copy with the inverted condition
+# The copy must fail at both periods, with the STATE read after the alarm as
+# its first error and the run ended normally, and the RTL must pass.
+core-reset-alarm-fails: $(TIE_MODELS)
+	@folder=$(CORE_RESET_DIR)/alarm_fails; rm -rf $$folder; mkdir -p $$folder/rtl $$folder/copy; status=0; \
+	for file in $(RTL); do \
+		if [ $$file = $(CORE_RESET_OLD_FILE) ]; then sed '$(CORE_RESET_ALARM_EDIT)' $$file > $$folder/copy/$$(basename $$file); \
+		else cp $$file $$folder/copy/$$(basename $$file); fi; \
+		echo $$folder/copy/$$(basename $$file) >> $$folder/copy/files.f; \
+	done; \
+	changed=$$(diff $(CORE_RESET_OLD_FILE) $$folder/copy/$$(basename $(CORE_RESET_OLD_FILE)) | grep -c '^>'); \
+	if [ "$$changed" != 1 ] || ! grep -q 'else if (~status_valid) begin' $$folder/copy/$$(basename $(CORE_RESET_OLD_FILE)); then \
+		echo "core-reset-alarm-fails: FAIL, the edit changed $$changed lines of $(CORE_RESET_OLD_FILE) instead of one"; exit 1; fi; \
+	diff $(CORE_RESET_OLD_FILE) $$folder/copy/$$(basename $(CORE_RESET_OLD_FILE)) | sed -n 's/^> *//p' | sed 's/^/    edited line: /'; \
+	printf '%s\n' $(CORE_RESET_SUPPORT) >> $$folder/copy/files.f; \
+	printf '%s\n' $(RTL) $(CORE_RESET_SUPPORT) > $$folder/rtl/files.f; \
+	for period in $(CORE_RESET_PERIODS); do \
+		$(call core_reset_alarm_run,$$folder/rtl,$$folder/rtl/files.f,$$period); \
+		if [ $$verdict = pass ]; then echo "$$period ns: passes on the RTL, $$summary"; \
+		else status=1; echo "$$period ns: FAIL, the alarm case fails on the RTL"; grep -m 3 '^ERROR\|%Error' $$log; fi; \
+		$(call core_reset_alarm_run,$$folder/copy,$$folder/copy/files.f,$$period); \
+		first=$$(grep -m 1 '^ERROR' $$log); \
+		if [ $$verdict = pass ]; then status=1; echo "$$period ns: FAIL, the alarm case passes on the copy, $$summary"; \
+		elif [ -z "$$summary" ] || grep -q 'watchdog' $$log; then \
+			status=1; echo "$$period ns: FAIL, the run on the copy stopped before its end"; grep -m 3 '^ERROR\|%Error' $$log; \
+		elif ! echo "$$first" | grep -Eq '$(CORE_RESET_ALARM_ERROR)'; then \
+			status=1; echo "$$period ns: FAIL, the copy's first error is not the STATE read after the alarm"; echo "    $$first"; \
+		else echo "$$period ns: fails on the copy as expected, $$summary"; echo "    $$first"; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "core-reset-alarm-fails: FAIL"; exit 1; fi; \
+	echo "core-reset-alarm-fails: PASS, the alarm case fails on the copy with the inverted status_valid condition and passes on the RTL"
