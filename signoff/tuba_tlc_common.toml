@@ -72,11 +72,13 @@ plusargs = [
 # It runs 20 core resets of 22 to 200 ns with the streams stopped and reads
 # STATE back to back from the fall, so READY and ANCHORED must read zero in
 # and after the reset until the core's status sets replace them. The streams
-# restart at the first READY read, and no beat may be dropped.
+# restart at the first READY read, and no beat may be dropped. The alarm case
+# reads STATE at the pclk edge after each rise of the alarm, which must show
+# the status set that raised it.
 [[extra_bench]]
 top = "tuba_tlc_core_reset_tb"
 files = ["tests/core_reset/tuba_tlc_core_reset_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1", "+seed=1 +case=alarm"]
 
 # Scan is stitched in the layout flow
 [[inserted]]
