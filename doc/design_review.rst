@@ -1024,3 +1024,141 @@ of release 1.5.
      - The sign-off figures are recorded.
      - sign-off ``clocks``: clk_core mean arrival 239.0 ps at SS and
        149.2 ps at FF; ``power`` 22.99 and 24.58 mW (runs ``r7``)
+
+Core reset status and output hold allowance
+-------------------------------------------
+
+The change after release 1.5 (the bank clears ``READY`` and ``ANCHORED``
+with the core reset, the layout constraints lower the minimum output delays
+by the port hold allowance, and the corrected statements of the interface,
+the specification and the integration notes) was reviewed by a reviewer who
+saw only the requirements, the three changed documents and the change
+itself, and ran nothing. It worked core resets of 22 and 200 ns at both
+grades, ``STATE`` reads at each pclk edge around the fall and the rise, a
+bank reset overlapping a core reset, a re-anchor write during a core reset,
+status reads during traffic, the alarm during a core reset, and the hold
+check at an output port. Figures in the last column come from the sign-off
+runs ``r21`` (both grades) of the new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The RTL changes after the release 1.5 freeze while ``ID`` still
+       reads version 2. A top that polls ``STATE`` after a core reset on
+       release 1.5 reads READY = 1 within 30 ns of the rise and starts its
+       streams before the core has copied a set.
+     - high
+     - The change is a new layout with its own sign-off at both grades.
+       ``ID`` stays at version 2, because the change adds no feature and
+       leaves the register map as it is, so software cannot tell the two
+       layouts apart by the register. The integration notes say so, and
+       how to wait after a core reset on release 1.5 (READY zero first,
+       then one). Listed as a known point.
+     - ``core-reset-status`` and ``core-reset-status-fails``; bench run
+       ``core_reset``; integration notes, Known points
+   * - C2
+     - Under the read rule a read that completes at the first or second
+       pclk edge after the fall still returns READY = 1, and a fall just
+       before an edge can clear the bits one edge later, so "zero from the
+       first pclk edge" and "never reads one" are false for two reads.
+     - medium
+     - The interface says that the bits clear at the first or second edge
+       after the fall, so a read that completes at the fourth edge or later
+       returns zero, and gives READY and each ANCHORED bit its own
+       condition. The specification says the same without edges.
+     - interface, Status registers; ``core-reset-status`` (reads from the
+       first pclk edge after the fall)
+   * - C3
+     - With ``presetn`` released after ``rst_core_n``, no set reaches the
+       core at the 23rd to 33rd edge, so a beat at edge 34 that the
+       interface calls accepted is dropped.
+     - medium
+     - The interface gives the edge range with ``presetn`` high. The
+       specification's Nominal latencies already state the figures as
+       those of the vector generator, which real clocks move by a cycle.
+     - interface, First cycle after a reset; bench runs ``core_reset``
+       and ``bank_reset``
+   * - C4
+     - Three cases of ``SET_SENT`` around a core reset are open: a write at
+       the last edge before the fall, ``presetn`` rising during a core
+       reset, and a write at the edge at which the set after the reset is
+       sent.
+     - medium
+     - The interface now gives the last two: the write gets the next set,
+       and with ``presetn`` rising during a core reset the bank sends set
+       number 1 once both resets have ended. The first depends on the
+       phase of the fall against pclk and is not stated; every set after a
+       reset is complete, so the core gets every write either way. Read
+       ``SET_SENT`` after READY if you need the count.
+     - the two statements rest on reading the bank's set logic; no bench
+       run aims a write or a ``presetn`` rise at those edges
+   * - C5
+     - For a write to ``ANT_CFG`` that completes at the first pclk edge
+       after ``rst_core_n`` falls, one passage says the write is lost and
+       another that the set after the reset carries it.
+     - medium
+     - The lost write is the one at the first pclk edge after ``presetn``
+       falls, which the interface now names.
+     - interface, Reset asserted during an access
+   * - C6
+     - Release 1.5's layout was built with the minimum output delays
+       raised by the allowance, so its hold repair aimed 5 ps looser than
+       sign-off at every output, and release 1.5's port row of the hold
+       difference holds for inputs only.
+     - medium
+     - The new layout is built with the corrected constraints. ``make
+       hold-difference`` compares every output port at any slack and fails
+       unless each output's flow slack lies the allowance below
+       sign-off's; on the new layout it lies 11.63 ps below or more. Run
+       record 021 gives release 1.5's sign error.
+     - ``make hold-difference`` and ``hold-difference-fails`` (a copy of
+       the constraints with raised output delays fails); sign-off
+       ``slack`` output hold
+   * - C7
+     - After a receive pause of 100 samples with the transmit stream
+       running, the beats between the restart and the re-anchor pair about
+       100 beats too far back, set no flag and adapt the taps on the wrong
+       basis.
+     - medium
+     - The bring-up sequence says to write ``REANCHOR`` while a receive
+       stream that you stop yourself is stopped, so that the first beat
+       after the restart anchors afresh. A loss that the top does not see
+       coming stays as the interface describes.
+     - integration notes, Bring-up sequence; no bench run pauses a receive
+       stream and re-anchors it
+   * - C8
+     - The change carries no bench, model or vector update, so the clear is
+       untested, and a bench written from the old sentence fails.
+     - medium
+     - The model and the vector generator take the clear, and the bench's
+       ``core_reset`` vectors read ``STATE`` inside a long core reset as
+       zero. A testbench of its own runs 20 core resets of 22 to 200 ns
+       at both periods with ``STATE`` read back to back from the first
+       pclk edge after the fall, and fails on release 1.5's register bank.
+     - ``core-reset-status``, ``core-reset-status-fails`` (both in CI);
+       bench run ``core_reset``; the extra bench in sign-off
+   * - C9
+     - A cause cleared during a core reset is not set again while
+       ``RESIDUAL`` still shows a power above the threshold, because the
+       next status set carries the core's zero.
+     - medium
+     - The interface says that a cleared cause is set again by the next
+       status set whose residual power is above ``THRESHOLD``.
+     - interface, Flags and alarm
+   * - C10
+     - Wording: which ones of ``REANCHOR`` send a set, the numbering
+       sentence of receive beats, and the ``presetn`` sentence joined to
+       the core reset paragraph.
+     - low
+     - ``REANCHOR`` sends a set for a one in bits 3:0 with
+       ``apb_pstrb[0]`` high, and the ``presetn`` sentence has a paragraph
+       of its own. The numbering sentence is kept as written, since it
+       reads as the transmit beats' does.
+     - interface, Registers and First cycle after a reset

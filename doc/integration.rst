@@ -5,9 +5,10 @@ These notes are for the owner of the DFE chip's top level, which carries two
 instances of ``tuba_tlc``, one for each group of four antennas. The ports and
 registers are described in the interface document (Tuba-TLC interface), and
 the function in the specification (Tuba-TLC specification). Figures below
-come from release 1.5's sign-off runs ``r7`` (1.0 GHz and the 1.1 GHz
-grade) on the one layout of release 1.5 (run 020), and from the views that
-``make views`` builds of it, unless a line names another release or run.
+come from the sign-off runs ``r21`` (1.0 GHz and the 1.1 GHz grade) on the
+layout that main builds, release 1.5's design with the mends of Changes
+after release 1.5 (run 021), and from the views that ``make views`` builds
+of it, unless a line names another release or run.
 
 Views
 -----
@@ -88,20 +89,20 @@ and port-slack table of the grade that the chip runs:
      - one RX beat every 4 cycles, 250 Msps
      - one RX beat every 4 cycles, 275 Msps
    * - setup at SS / hold at FF (sign-off)
-     - +97.7 ps / +5.8 ps
-     - +36.1 ps / +5.8 ps
+     - +86.1 ps / +5.4 ps
+     - +34.4 ps / +5.4 ps
    * - worst register-file port (port-slack table)
-     - +151.9 ps
-     - +60.9 ps
+     - +145.4 ps
+     - +54.4 ps
    * - worst interface slack at SS through the model (TX, RX, cleaned)
-     - +301.0, +126.1, +115.1 ps
-     - +251.0, +94.2, +83.2 ps
+     - +308.9, +113.6, +116.3 ps
+     - +258.9, +81.8, +84.4 ps
    * - power on the workload at TT
-     - 22.99 mW
-     - 24.58 mW
+     - 22.85 mW
+     - 24.425 mW
    * - static IR drop of the block, worse rail
-     - 0.18%
      - 0.20%
+     - 0.22%
 
 The DFEs on either side run on the same clk_core, so at the grade the top
 gives the block 45% and 65% of the shorter period at its ports, as the
@@ -115,6 +116,57 @@ configuration write a cycle or two later in clk_core cycles. Wait for
 ``STATE.READY`` after a core reset rather than count cycles, at either
 grade. Since release 1.3.1 the bench runs each grade at its own period on
 vectors written for that period, and every run passes at both.
+
+Changes after release 1.5
+-------------------------
+
+Main builds release 1.5's design with two mends, in a new layout of the
+same outline, pins, macros, floorplan, grid and clock plan. Take its views
+whole in place of release 1.5's.
+
+``STATE.READY`` and ``ANCHORED`` now clear with a core reset and read one
+again only from the status sets that show the core ready and each antenna
+anchored (interface, Status registers). In release 1.5 they kept the values
+from before the reset until the core's first status set after it, about 30
+to 50 ns after ``rst_core_n`` rises, so a top that restarted its streams at
+the first READY read lost the beats up to the core's first copy of its
+settings. With release 1.5, wait for READY to read zero after a core reset
+before you wait for it to read one. ``ID`` reads version 2 on both, so tell
+them apart by the views, not by the register.
+
+The layout constraints now lower the minimum output delays by the port hold
+allowance, as they lowered the input delays, so the flow repairs hold at
+the outputs 5 ps tighter than sign-off rather than 5 ps looser. The
+hand-off constraints are not affected. The clock-tree stage also keeps
+every port net as buffered, aims the leaves at 40 ps of slew, and leaves
+out the clk_core root stage where the tree is already late enough (run
+021). ``make views-compare`` sets the views of the 1.0 GHz grade beside
+release 1.5's, rebuilt from its release commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Now against release 1.5
+   * - LEF abstract
+     - identical, 248 signal pins and two supply pins
+   * - SS and FF timing models
+     - the same 1,188 arcs on the same pins, with other tables; the first
+       table values moved by 225.0 ps at most at SS and 128.3 ps at FF,
+       both at the setup of ``apb_paddr[3]``, whose setup time fell from
+       890 to 665 ps at SS; it keeps about 5 ns of slack
+   * - functional and shift constraints
+     - the same lines; 10 numbers in each functional file and 20 in each
+       shift file differ, the mean clock arrivals, by 0.32 ps at most:
+       clk_core 238.77 and 148.97 ps at SS and FF (release 1.5: 239.09
+       and 149.26), pclk 125.00 and 81.08 ps (125.30 and 81.19)
+   * - port-slack table
+     - the same 15 ports; worst +145.4 ps against +151.9 ps, and the
+       largest change +72.2 ps (``mac_entry[23:0]`` read)
+
+The clock latency that the hand-off constraints state moved by 0.32 ps at
+most, inside the top's 10 ps. Scan patterns are per layout, and this
+layout's chain order is new (see Scan).
 
 Release 1.5
 -----------
@@ -349,22 +401,22 @@ final parasitics:
      - pclk
      - clk_core, release 1.2
    * - SS
-     - 239.09 ps
-     - 125.30 ps
+     - 238.77 ps
+     - 125.00 ps
      - 233.40 ps
    * - FF
-     - 149.26 ps
-     - 81.19 ps
+     - 148.97 ps
+     - 81.08 ps
      - 146.74 ps
 
-The sign-off runs report 239.0 ps at SS and 149.2 ps at FF for clk_core on
+The sign-off runs report 238.7 ps at SS and 149.0 ps at FF for clk_core on
 their own parasitics, against 233.5 and 147.1 ps for release 1.2, so the
-latency moved by 5.5 and 2.1 ps, inside the 10 ps that the top's balance
-allows. Every clk_core register lies within 11.6 ps of the mean arrival at
+latency moved by 5.2 and 1.9 ps, inside the 10 ps that the top's balance
+allows. Every clk_core register lies within 9.8 ps of the mean arrival at
 SS (the shift mode's item over all 8,337 of them), the port registers
-within 9.5 ps, and the clock slew at TT is 25.2 ps. Each SRAM pin lies
+within 6.2 ps, and the clock slew at TT is 28.3 ps. Each SRAM pin lies
 within 10 ps of the mean of its channel flip-flops at both corners (the
-flow's final report: -0.0 to -7.7 ps at SS, -4.8 to -9.3 ps at FF).
+flow's final report: -7.1 to +9.1 ps at SS, -4.7 to -8.8 ps at FF).
 
 Timing models
 -------------
@@ -393,36 +445,36 @@ beside the block's own port slack:
      - Model at the top
      - Block, final parasitics
      - Sign-off
-   * - TX in (``tx_tuser[1]``)
+   * - TX in (``tx_tdata[38]``)
      - 450
-     - 301.0
-     - 292.6
-     - 272.2
-   * - RX in (``rx_tuser[0]``)
+     - 308.9
+     - 301.2
+     - 281.5
+   * - RX in (``rx_tdata[21]``)
      - 650
-     - 126.1
-     - 118.0
-     - 97.7
-   * - cleaned RX out (``clean_tvalid``)
+     - 113.6
+     - 105.7
+     - 86.1
+   * - cleaned RX out (``clean_tuser[1]``)
      - 650
-     - 115.1
-     - 127.0
-     - 147.4
-   * - APB in (``apb_paddr[2]``)
+     - 116.3
+     - 127.6
+     - 147.3
+   * - APB in (``apb_paddr[8]``)
      - 4,000
-     - 4,964.7
-     - 4,959.6
-     - 4,948.3
+     - 5,167.2
+     - 5,161.9
+     - 5,151.0
    * - APB out (``apb_pslverr``)
      - 4,000
-     - 5,764.2
-     - 5,775.8
-     - 5,787.3
+     - 5,735.7
+     - 5,747.0
+     - 5,758.3
    * - alarm
      - 4,000
-     - 5,798.3
-     - 5,810.0
-     - 5,821.5
+     - 5,800.8
+     - 5,812.2
+     - 5,823.5
 
 .. list-table:: The same at the 1.1 GHz grade, clk_core interfaces (ps); the pclk rows are those of 1.0 GHz
    :header-rows: 1
@@ -432,34 +484,34 @@ beside the block's own port slack:
      - Model at the top
      - Block, final parasitics
      - Sign-off
-   * - TX in (``tx_tuser[1]``)
+   * - TX in (``tx_tdata[38]``)
      - 409.05
-     - 251.0
-     - 242.5
-     - 222.2
-   * - RX in (``rx_tuser[0]``)
+     - 258.9
+     - 251.1
+     - 231.4
+   * - RX in (``rx_tdata[21]``)
      - 590.85
-     - 94.2
-     - 86.2
-     - 65.9
-   * - cleaned RX out (``clean_tvalid``)
+     - 81.8
+     - 73.8
+     - 54.2
+   * - cleaned RX out (``clean_tuser[1]``)
      - 590.85
-     - 83.2
-     - 95.1
-     - 115.5
+     - 84.4
+     - 95.7
+     - 115.4
 
 Since release 1.5 the layout's final parasitics come from the same
 extraction as sign-off's, so the block reads the same on both (one column
-above). The sign-off column differs from the others by a further 20.5 ps on
-clk_core and 11.5 ps on pclk, because the sign-off command counts each port
-budget from its reference register's late arrival (259.54 and 136.80 ps)
-rather than from the mean (239.09 and 125.30 ps). With that offset taken
-out, the model and sign-off agree within 11.9 ps on every interface at both
-grades (``make liberty-slack``: the model reads the cleaned output 11.8 to
-11.9 ps more pessimistic and the TX input 8.3 to 8.4 ps less). The block's
-budgets are therefore met by the margin that the sign-off column shows, and
-the model is safe to use at the top once the top keeps the 9 ps by which it
-reads the TX input high.
+above). The sign-off column differs from the others by a further 19.7 ps on
+clk_core and 11.3 ps on pclk, because the sign-off command counts each port
+budget from its reference register's late arrival (258.43 and 136.33 ps)
+rather than from the mean (238.77 and 125.00 ps). With that offset taken
+out, the model and sign-off agree within 11.4 ps on every interface at both
+grades (``make liberty-slack``: the model reads the cleaned output 11.3 ps
+more pessimistic and the TX input 7.8 ps less). The block's budgets are
+therefore met by the margin that the sign-off column shows, and the model
+is safe to use at the top once the top keeps the 8 ps by which it reads the
+TX input high.
 
 Resets and modes
 ----------------
@@ -499,13 +551,13 @@ flip-flops are left out.
      - 735
      - ``scan_in[7]`` to ``scan_out[7]``
 
-The order of the flip-flops in each chain is per release. Release 1.5's,
+The order of the flip-flops in each chain is per layout. This layout's,
 traced from its routed netlist by ``make scan-sim`` into
 ``build/verify/scan/chain_order.txt`` (each flip-flop's stage from
 ``scan_in`` and the inversions before its scan input), begins and ends as
 follows; generate patterns from that file or from the netlist itself:
 
-.. list-table:: Chains of release 1.5's netlist
+.. list-table:: Chains of the routed netlist
    :header-rows: 1
 
    * - Chain
@@ -514,36 +566,36 @@ follows; generate patterns from that file or from the netlist itself:
      - Last flip-flop
    * - 0
      - 1,191
-     - ``u_basis.correction_q_first[23]``
-     - ``u_cdc_status.held_word[226]``
+     - ``u_basis.correction_q_second[1]``
+     - ``u_basis.step_i[5]``
    * - 1
-     - 1,191
-     - ``u_cdc_status.held_word[182]``
-     - ``u_regfile.bank_slice[2].antenna_slice[1].group_slice[1].tap[16]``
-   * - 2
      - 1,209
-     - ``u_regfile.bank_slice[2].antenna_slice[1].group_slice[1].tap[24]``
-     - ``lane_slice[1].u_lms_lane.plus_difference[10]``
+     - ``u_basis.out_u3_i[4]``
+     - ``u_regfile.staged_slice[3].staged_u3[9]``
+   * - 2
+     - 1,191
+     - ``u_regfile.staged_slice[3].staged_u3[3]``
+     - ``u_regfile.bank_slice[1].antenna_slice[2].group_slice[2].entry[20]``
    * - 3
-     - 1,211
-     - ``lane_slice[1].u_lms_lane.minus_sum[14]``
-     - ``lane_slice[0].u_mac_lane.product_q[2]``
-   * - 4
      - 1,193
-     - ``lane_slice[0].u_mac_lane.tap_q[15]``
-     - ``u_regfile.bank_slice[1].antenna_slice[0].group_slice[3].entry[14]``
+     - ``u_regfile.bank_slice[1].antenna_slice[2].group_slice[2].entry[6]``
+     - ``u_regfile.bank_slice[2].antenna_slice[2].group_slice[0].entry[23]``
+   * - 4
+     - 1,215
+     - ``u_regfile.bank_slice[2].antenna_slice[2].group_slice[1].entry[4]``
+     - ``u_rx_path.power[11]``
    * - 5
-     - 1,217
-     - ``u_regfile.bank_slice[1].antenna_slice[0].group_slice[0].entry[1]``
-     - ``u_basis.square_q[14]``
+     - 1,211
+     - ``u_tx_intake.port_antenna[1]``
+     - ``lane_slice[2].u_mac_lane.part_qi_low[0]``
    * - 6
-     - 1,207
-     - ``u_basis.stage_request[2].antenna_held[1]``
-     - ``u_basis.stage_request[1].step_size.mu_c_held[1]``
+     - 1,201
+     - ``lane_slice[2].u_mac_lane.tap_i[14]``
+     - ``u_tx_intake.history_slice[1].written_count[1]``
    * - 7
      - 735
-     - ``u_cdc_status.receive_word[182]``
-     - ``u_apb_regs.antenna_config[23]``
+     - ``u_cdc_status.receive_word[159]``
+     - ``u_cdc_status.receive_word[64]``
 
 The flip-flop names are the netlist's, without the synthesis suffix
 (``$_DFF_P_`` and the like). Inversions beyond the chain's length come from
@@ -555,9 +607,9 @@ Drive ``scan_in`` and sample ``scan_out`` against the rising edge of the
 chain's clock. For a capture cycle, take ``scan_en`` low for one clock with
 ``test_mode`` still high. ``make scan-sim`` shifts a pattern through all
 eight chains of the routed netlist. The shift mode is signed off at 100 MHz
-with 832.5 ps of setup slack at SS (741.5 ps under the grade's
+with +829.9 ps of setup slack at SS (+738.9 ps under the grade's
 configuration, where the one-period bound of the crossings is 909 ps) and
-5.8 ps of hold slack at FF (release 1.4: 833.7, 742.7 and 12.6 ps). In
++5.4 ps of hold slack at FF (release 1.5: 832.5, 741.5 and 5.8 ps). In
 release 1.3.1 test mode opens every clock gate, the SRAM gates too, so every
 gated flip-flop shifts and captures. In release 1.4 ``scan_en`` opens them,
 so every gated flip-flop still shifts, and in a capture cycle only the groups
@@ -595,60 +647,61 @@ Power
 
 On the bench's sustained workload (run ``test=workload``, 29.6 us at one
 receive beat every four cycles at 1.0 GHz, 26.9 us at 909 ps), the sign-off
-runs give 22.99 mW for one block at TT at 1.0 GHz and 24.58 mW at the
-grade, against 23.13 and 24.735 mW for release 1.4 and a goal of 28.0 mW at
-each.
+runs give 22.85 mW for one block at TT at 1.0 GHz and 24.425 mW at the grade,
+against 22.99 and 24.58 mW for release 1.5, 23.13 and 24.735 mW for release
+1.4, and a goal of 28.0 mW at each.
 
 .. list-table:: Power on the workload at TT (mW), by ``scripts/power_groups.py`` from each run's instance table
    :header-rows: 1
 
    * - Group
-     - Release 1.4, 1.0 GHz
      - Release 1.5, 1.0 GHz
-     - Release 1.5, 909 ps
+     - Now, 1.0 GHz
+     - Now, 909 ps
    * - SRAM macros (6.00 fixed)
      - 7.86
      - 7.86
-     - 8.00
+     - 7.99
    * - clock tree and clock gates
-     - 2.56
      - 2.67
-     - 2.93
+     - 2.60
+     - 2.85
    * - sequential cells
-     - 5.85
      - 5.82
-     - 6.37
+     - 5.81
+     - 6.36
    * - combinational cells, hold buffers among them
-     - 6.86
      - 6.64
-     - 7.28
+     - 6.59
+     - 7.22
    * - total
-     - 23.13
      - 22.99
-     - 24.58
+     - 22.85
+     - 24.425
 
-Release 1.4's groups come from run ``r14b``, a sign-off run of its layout
-rebuilt from its release commit (slack, power and clocks only). Release 1.5 saves 0.22 mW in
-the combinational group, mostly the hold buffers, and spends 0.11 mW more
-on the clock tree, whose root stage and new leaves drive more wire.
+Release 1.5's groups come from its sign-off runs ``r7``, and again from a
+power run of its layout rebuilt from its release commit, which gave
+22.988 mW. The new netlist first gave a clk_core tree of 8 levels and
+2.94 mW in the clock group; with the leaves aimed at 40 ps of slew the tree
+has 7 levels and the clock group 2.60 mW.
 
 The macro group holds more than Liberty's figure: the sign-off command adds
 the 1.5 mW per SRAM that the limits give for the drop analysis, 6.00 mW for
 the four, to the macros' own clock energy and leakage. Each SRAM's Liberty
 charges 1.345 pJ on every clock edge whatever its enable is, so release 1.1
 spent 10.77 mW on the four clock pins. Release 1.2 clocks each macro only in
-its access cycles, two in sixteen on the workload. Leakage is 0.64 mW in
-release 1.5 as in releases 1.3 and 1.4 (0.61 mW in release 1.2), with 14.2%
-SLVT cells (12.2% in release 1.4, 5.6% in release 1.2). The SRAM figures are estimates,
+its access cycles, two in sixteen on the workload. Leakage is 0.64 mW now
+as in releases 1.3 to 1.5 (0.61 mW in release 1.2), with 15.0% SLVT
+cells (14.2% in release 1.5, 12.2% in release 1.4, 5.6% in release 1.2). The SRAM figures are estimates,
 because their Liberty is typical only, and the activity comes from a run
 without cell delays, so glitch power is left out. The sign-off command
 reports power at TT only, so leakage at SS was not measured.
 
 The static IR-drop limit of 3% per rail applies to the whole path from the
 bumps to the cells, and the drops of the top's grid and of the block add. The
-block's own drop, fed at its M9 straps with 1.5 mW for each SRAM, is 0.18%
-on the worse rail (1.26 mV) at 1.0 GHz and 0.20% (1.38 mV) at the grade, so
-up to 2.8% of each rail is left for the top's grid and bumps.
+block's own drop, fed at its M9 straps with 1.5 mW for each SRAM, is 0.20% (1.42 mV)
+on the worse rail at 1.0 GHz and 0.22% (1.56 mV) at the grade, so up to 2.7% of each
+rail is left for the top's grid and bumps.
 
 Known points
 ------------
@@ -658,7 +711,11 @@ Known points
 - The timing models' clock-to-output arcs are not derated (see Timing models).
 - The ``ID`` register reads version 1 up to release 1.3.1 and 2 from
   release 1.4; release 1.5 reads 2 as well, since its function and
-  registers are release 1.4's. Both grades of a release read the same
+  registers are release 1.4's, and so does the layout that main builds, in
+  which ``READY`` and ``ANCHORED`` clear with a core reset (Changes after
+  release 1.5). Software cannot tell those two from the register, so wait
+  for ``READY`` to read zero after a core reset before waiting for one if
+  the block may be release 1.5. Both grades of a release read the same
   version. Which versions a later metal-only change can reach depends on
   the version bits' tie cells, which release 1.5 keeps where release 1.4
   left them; no such change has been tried on release 1.5.
@@ -675,14 +732,28 @@ Known points
   before the leaves are resized and the layout is routed (review row C2).
   Tree settings that differ only slightly moved setup by up to 20 ps and the
   hold buffers by up to 600 between runs.
-- Spare cells are 780 in 60 groups at release 1.2's rule, because the larger
-  netlist fills four more tiles than release 1.2's 728 in 56.
-- Release 1.5 downsizes logic with setup room on global routes (1,042
-  cells, 30.1 um2) but runs no recovery by slack after closure. It has 637
-  hold buffers, 78 of them on scan inputs (release 1.4: 5,925 and 5,067).
-- The spare groups hold no hold-buffer cell, and release 1.5's hold slack
-  at FF is +5.8 ps, so a later metal-only change that lengthens no path but
-  speeds one up has little hold room and only BUFx2 spares to mend it.
+- Spare cells are 754 in 58 groups at release 1.2's rule (release 1.5: 780
+  in 60, release 1.2: 728 in 56), one group for each tile that the netlist
+  fills.
+- The flow downsizes logic with setup room on global routes but runs no
+  recovery by slack after closure. The layout has 728 hold buffers,
+  77 of them on scan inputs (release 1.5: 637 and 78, release 1.4: 5,925 and 5,067).
+- The spare groups hold no hold-buffer cell, and hold slack at FF is
+  +5.4 ps, so a later metal-only change that lengthens no path but speeds
+  one up has little hold room and only BUFx2 spares to mend it.
+- The SRAM clock pins are sized to their channel flip-flops at the
+  clock-tree stage, and later repair and routing move them by up to 7 ps.
+  On this layout the worst is ``u_history_1`` at +9.1 ps at SS, 0.9 ps
+  inside the specification's 10 ps; nothing after the tree stage sizes
+  them again.
+- Mutant 100 of the usual draw, the status-valid condition of the register
+  that holds ``READY`` and ``ANCHORED`` inverted, makes those fields follow
+  each status set one pclk edge later. The alarm case of the core reset status testbench catches it (``make
+  core-reset-alarm-fails``, and the sign-off draw of run ``m100``: 19 of 20
+  in control logic). The case rests on one edge alignment taken from the
+  RTL, that ``alarm`` rises at the pclk edge at which ``STATE`` takes the
+  same status set, and the design's own bench alone, which is what binds at
+  a release, still misses the mutant (85% in control logic).
 - Up to release 1.3.1 every clock gate's test enable is ``test_mode``, so
   no scan capture exercises a functional enable (review row Q5). Release 1.4
   moves it to ``scan_en``. Release 1.5 adds an RTL case that raises

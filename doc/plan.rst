@@ -1139,6 +1139,12 @@ rebuilt from its release commit.
 
 Release 1.5 is a new layout of release 1.4's function (see Release 1.5).
 
+After release 1.5 the bank clears its copies of the ready bit and the
+anchored state with the core reset (see Resets), and the layout constraints
+lower the minimum output delays by the port hold allowance. ``make gds``
+builds a new layout of that RTL in release 1.5's outline and with its pins
+(see Core reset status layout).
+
 Release 1.4: metal-only ECO
 ---------------------------
 
@@ -1492,4 +1498,82 @@ Sign-off runs ``r7`` judged the layout under both configurations
    * - clk_core mean arrival SS / FF
      - 239.5 / 148.0 ps
      - 239.0 / 149.2 ps
+     - the same
+
+Core reset status layout
+------------------------
+
+The RTL changes in one place after release 1.5, for a failing case: a top
+that restarted its streams at the first ``STATE.READY`` read after a core
+reset lost every beat up to the core's first copy of its settings, because
+the bank still showed the ready bit and anchors from before the reset. The
+bank now clears both with the core reset synchronized to pclk (see Resets).
+``ID`` keeps version 2. The layout constraints lower the minimum output
+delays by the 5 ps port hold allowance, as they lower the input delays.
+Release 1.5's layout had raised them, which let hold repair stop 5 ps short
+of sign-off's target at every output.
+
+The new netlist gave the tree builder's default a clk_core tree of 8 levels
+where release 1.5's had 7, 2.94 mW of clock power against 2.67 mW, and with
+the root stage a mean arrival 23.4 ps later than release 1.2's at SS (run
+record 021). Three changes of the clock-tree stage follow from it:
+
+- The tree builder aims its leaves at 40 ps of slew at the registers, the
+  bound of the leaf sizing step, rather than the libraries' 32.6 ps, so a
+  leaf drives more registers. The tree has 7 levels again, with 376 leaf
+  and 40 trunk buffers in place of 453 and 68.
+- The root stage is inserted and kept only where it brings the mean
+  arrival at the slow corner, as the tree stage estimates it, nearer
+  245.5 ps. That target is release 1.2's 233.5 ps at sign-off plus the
+  12 ps by which the estimate reads later than sign-off on the routed
+  layout (10.5 ps on release 1.5's layout, 13.4 ps on the first new one).
+  Without the stage the estimate is 233.0 ps on the new netlist, and
+  252.9 ps with it.
+- The SRAM gates and pin buffers are sized again after the leaf step,
+  because the leaf step moves the channel flip-flops. On the first new
+  layout one macro, sized at +6.5 / -6.4 ps, ended at -7.4 / -11.4 ps after
+  repair and routing. On the final one the second sizing kept every size,
+  and repair and routing after the tree stage moved the pins against their
+  flip-flops by up to 7.0 ps (``u_history_0`` at SS), which leaves 0.9 ps of
+  the budget at SS.
+
+The nets between the ports and their buffers are also kept as they are
+after the ports are buffered, because setup repair had once hung logic on
+an input port net, which sign-off's port check refuses.
+
+.. list-table:: Results, sign-off runs ``r21`` at both grades
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Now at 1.0 GHz
+     - Now at 909 ps
+   * - cell area (goal at most 8,050 um2)
+     - 7,823.4 um2
+     - 7,817.4 um2
+     - the same
+   * - hold buffers, all / on scan inputs
+     - 637 / 78
+     - 728 / 77
+     - the same
+   * - power on the workload at TT
+     - 22.99 / 24.58 mW
+     - 22.85 mW
+     - 24.425 mW
+   * - setup at SS, hold at FF, shift hold
+     - +97.7 / +36.1, +5.8, +5.8 ps
+     - +86.1, +5.4, +5.4 ps
+     - +34.4, +5.4, +5.4 ps
+   * - clk_core mean arrival SS / FF
+     - 239.0 / 149.2 ps
+     - 238.7 / 149.0 ps
+     - the same
+   * - macro clock pins against their channel flip-flops (flow)
+     - -0.0 to -7.7 ps at SS, -4.8 to -9.3 ps at FF
+     - -7.1 to +9.1 ps at SS, -4.7 to -8.8 ps at FF
+     - the same
+   * - output ports, flow hold slack below sign-off's (``make
+       hold-difference``)
+     - not compared; the constraints raised the outputs' minimum delays
+     - 11.63 ps or more below it
      - the same
