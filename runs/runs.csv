@@ -78,3 +78,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020_release_1_5,2026-12-22,4ec6461,mutants,,,,,,,seed2b: signoff --only mutants --seed 2 with the corner bench of tests/mutants_seed2 as an extra bench; 28 of 30 and 20 of 20 in control logic; survivors 13 and 32 listed as unobservable (seed2 on 7200cf4: 27 of 30 and 18 of 20)
 020_release_1_5,2026-12-22,4ec6461,signoff,97.7,0.0,5.8,0,0,10724,rel15c and rel15d: signoff --release at both grades with the corner bench added to the configurations; same layout as r7; SIGNOFF PASS with 30 checks each; usual draw 30 of 30 and 19 of 20 in control at both grades
 020_release_1_5,2026-12-22,58d0ea5,ci,,,,,,,ci15d: make ci in a fresh clone with an empty home; 28 of 28 in 10 min 59 s
+021_core_reset_status,2026-12-23,388dde9,flow,36.9,0.0,6.8,0,0,10715,r17a: the mended RTL and the corrected output delays with release 1.5's flow; clk_core tree of 8 levels; sig_t1100 (slack electrical clocks at 909 ps) passed; hand-off constraints put the clk_core mean arrival at 256.9 / 160.1 ps
+021_core_reset_status,2026-12-23,24f7f49,signoff,,,,0,,10716,r17b: root stage left out by the new rule (237.0 / 148.7 ps); electrical failed the port check at rx_tuser[0]; runs stopped
+021_core_reset_status,2026-12-23,6b7c1c9,signoff,75.8,0.0,6.8,0,0,10718,r17c: port nets kept as buffered; SIGNOFF PASS at both grades (29 checks); 23.22 / 24.832 mW above release 1.4's; clock group 2.94 mW
+021_core_reset_status,2026-12-23,730ede0,signoff,70.2,0.0,5.1,0,0,10718,r17d (trial att1): leaves at 40 ps slew; 7 levels; SIGNOFF PASS at both grades (runs recorded at 9e9be09); 22.88 / 24.459 mW; u_history_1 clock pin 11.4 ps early at FF against the 10 ps budget
+021_core_reset_status,2026-12-23,2fc5458,signoff,86.1,0.0,5.4,0,0,10718,r21 on r17e: SRAM gates sized again after the leaf step; SIGNOFF PASS at both grades (29 checks); figures recorded at 626ad66; 22.85 / 24.425 mW; setup +34.4 ps at 909 ps; 728 hold buffers with 77 on scan inputs
+021_core_reset_status,2026-12-23,4951906,mutants,,,,,,,m100: signoff --only mutants at 1.0 GHz with the alarm case of the core reset bench; 30 of 30 and 19 of 20 in control logic; mutant 100 caught; 103 survives as listed
