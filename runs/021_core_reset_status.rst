@@ -244,6 +244,16 @@ at FF against a mean of 148.3 ps), which adds to the allowance.
 Under a copy of the constraints with the old sign the same layout shows
 -1.63 ps at most, which ``make hold-difference-fails`` refuses.
 
+Run ``final21``: ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of ``626ad66`` beside the lock, with an empty ``build/`` and home folder,
+passed 23 of 23 steps in 51 min 29 s. Both configurations gave SIGNOFF PASS
+with 30 checks (the record compared), and the DEF, GDS and netlist equal
+those of ``r21`` byte for byte. Under the release bars the mutants check
+counts the design's own bench alone and notes mutants 100 and 103 as
+survivors in control logic (85%, at least 70%). Run ``ci21``: ``make ci`` in
+a fresh clone of ``23055c9`` with an empty home passed 32 of 32 in 15 min
+31 s, beside ``final21``.
+
 Sign-off report excerpts
 ------------------------
 

@@ -84,3 +84,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021_core_reset_status,2026-12-23,730ede0,signoff,70.2,0.0,5.1,0,0,10718,r17d (trial att1): leaves at 40 ps slew; 7 levels; SIGNOFF PASS at both grades (runs recorded at 9e9be09); 22.88 / 24.459 mW; u_history_1 clock pin 11.4 ps early at FF against the 10 ps budget
 021_core_reset_status,2026-12-23,2fc5458,signoff,86.1,0.0,5.4,0,0,10718,r21 on r17e: SRAM gates sized again after the leaf step; SIGNOFF PASS at both grades (29 checks); figures recorded at 626ad66; 22.85 / 24.425 mW; setup +34.4 ps at 909 ps; 728 hold buffers with 77 on scan inputs
 021_core_reset_status,2026-12-23,4951906,mutants,,,,,,,m100: signoff --only mutants at 1.0 GHz with the alarm case of the core reset bench; 30 of 30 and 19 of 20 in control logic; mutant 100 caught; 103 survives as listed
+021_core_reset_status,2026-12-23,626ad66,signoff,86.1,0.0,5.4,0,0,10718,final21: make signoff SIGNOFF_FLAGS=--release in a fresh clone beside the lock with empty build and home; 23 of 23 own steps; both configurations SIGNOFF PASS with 30 checks; layout byte for byte equal to r21; 51 min
+021_core_reset_status,2026-12-23,23055c9,ci,,,,,,,ci21: make ci in a fresh clone with an empty home; 32 of 32 in 15 min 31 s beside final21

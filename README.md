@@ -42,6 +42,13 @@ Release 1.5's figures are those of its release commit `7200cf4`.
 | Bench, coverage, mutants, gate level | 12 runs and test mode; 90% lines and branches; 85% drawn and 70% control; every run on both netlists | pass, 30 of 30 and 19 of 20 | pass, 100% lines and branches, 30 of 30 and 18 of 20 in runs `r21`, 19 of 20 with the alarm case (run `m100`) | the same |
 | Cells | about 50,000, at most 100,000 | 47,562 synthesized | 47,469 synthesized, 51,528 placed with 754 spare cells | the same |
 
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of `626ad66` beside
+the lock, with an empty `build/` and home folder, passed 23 of 23 steps in
+51 min, both configurations SIGNOFF PASS with 30 checks, on a layout equal
+byte for byte to that of runs `r21` (run `final21`). `make ci` in a fresh
+clone of `23055c9` passed 32 of 32 in 15 min 31 s (run `ci21`, beside
+`final21`).
+
 The project's own steps of `make signoff` (scan shift through all eight
 chains, scan capture, the gates' test enables, four-state reset, floorplan
 and chain checks on the final layout, views, port slack, hold difference)
