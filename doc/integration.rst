@@ -753,7 +753,8 @@ Known points
   in control logic). The case rests on one edge alignment taken from the
   RTL, that ``alarm`` rises at the pclk edge at which ``STATE`` takes the
   same status set, and the design's own bench alone, which is what binds at
-  a release, still misses the mutant (85% in control logic).
+  a release, still misses the mutant (18 of 20 in control logic in run
+  ``final21``).
 - Up to release 1.3.1 every clock gate's test enable is ``test_mode``, so
   no scan capture exercises a functional enable (review row Q5). Release 1.4
   moves it to ``scan_en``. Release 1.5 adds an RTL case that raises

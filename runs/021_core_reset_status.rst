@@ -250,7 +250,7 @@ passed 23 of 23 steps in 51 min 29 s. Both configurations gave SIGNOFF PASS
 with 30 checks (the record compared), and the DEF, GDS and netlist equal
 those of ``r21`` byte for byte. Under the release bars the mutants check
 counts the design's own bench alone and notes mutants 100 and 103 as
-survivors in control logic (85%, at least 70%). Run ``ci21``: ``make ci`` in
+survivors in control logic (18 of 20, 90%, at least 70%). Run ``ci21``: ``make ci`` in
 a fresh clone of ``23055c9`` with an empty home passed 32 of 32 in 15 min
 31 s, beside ``final21``.
 
@@ -284,7 +284,7 @@ Not run or left open
 - The formal checks of mutant 103 (``make proof-mutant-103`` and its
   cases) were not rerun; the change does not touch ``tlc_sequencer``.
 - Mutant 100 is caught only by the alarm case, an extra bench run, which
-  does not count at a release; the design's own bench alone gives 85% in
-  control logic.
+  does not count at a release; under the release bars (run ``final21``) the
+  control draw gives 18 of 20, with 100 and 103 as survivors.
 - The SRAM clock pins meet their 10 ps budget with 0.9 ps to spare at SS,
   and nothing after the tree stage sizes them again.
